@@ -15,10 +15,16 @@ package mxu_pkg;
   localparam int ROW_W  = 7;
   localparam int SLOT_W = 5;
   localparam int LANE_W = 5;
+  localparam int PASS_W = 5;
+  localparam int MASK_W = 8;
 
   // Broadcast beat
   localparam int DENSE_W = 4 * LANES;
   localparam int PAIRS   = 2;
+
+  // Lane groups of the outlier search
+  localparam int GROUP_LANES = 8;
+  localparam int GROUPS      = LANES / GROUP_LANES;
 
   // Weight-load and result paths
   localparam int WL_DATA_W = 128;
@@ -29,5 +35,8 @@ package mxu_pkg;
   localparam int L_LOAD    = 12;
   localparam int RS_LAT    = 3;
   localparam int WAKE_HOLD = 32;
+
+  // Result FIFO entries, one for each cycle of the drain credit loop
+  localparam int RES_DEPTH = 10;
 
 endpackage
