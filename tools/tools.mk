@@ -1,0 +1,36 @@
+# ==============================================================================
+# tools.mk  -  tool names, thread counts and command lines
+# ==============================================================================
+
+THREADS := 4
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+RUN_SYNTH     = $(SYNTH) --run-record $(1)/synth.record.json $(SYNTH_SCRIPT)
+SYNTH_NOTE    = grep -h -e FLOW-040 -e FLOW-046 $(1) || true
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The hooks hold the router's own commands; flow scripts call them by name.
+LAYOUT       := laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+RUN_LAYOUT   := $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
+
+# Pictures and anything that reads DEF with the open tools
+VIEWER       := openroad
+RUN_VIEWER   := QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Simulation and equivalence
+# ------------------------------------------------------------------------------
+# $(call RUN_BENCH,INCLUDE_DIRS,FILES,CELL_LIBRARIES,TOP,PLUSARGS)
+SIMULATOR    := poppy
+RUN_BENCH     = $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify \
+                $(addprefix -I,$(1)) $(2) $(addprefix -v ,$(3)) --top $(4) $(5)
+EQUIV        := eqcheck
+
+export LAYOUT_HOOKS THREADS
