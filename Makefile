@@ -1,0 +1,138 @@
+# ==============================================================================
+# Makefile  -  builds, tests and hand-off views of the matrix cluster
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+BUILD := build
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB      := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF      := $(PLATFORM_DIR)/lef
+
+# Standard-cell views of one corner (SS, FF) for a list of flavors (RVT, LVT, SLVT)
+kit_libs = $(foreach flavor,$(2),\
+             $(wildcard $(KIT_LIB)/asap7sc7p5t_AO_$(flavor)_$(1)_nldm_211120.lib.gz) \
+             $(wildcard $(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz) \
+             $(wildcard $(KIT_LIB)/asap7sc7p5t_OA_$(flavor)_$(1)_nldm_211120.lib.gz) \
+             $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz) \
+             $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_$(flavor)_$(1)_nldm_220123.lib))
+
+TECH_LEF   := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The memories have one typical view, which serves every corner.
+MEMORIES     := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+MEMORY_LIBS  := $(foreach name,$(MEMORIES),$(KIT_LIB)/$(name).lib)
+MEMORY_LEFS  := $(foreach name,$(MEMORIES),$(KIT_LEF)/$(name).lef)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+PACKAGE_RTL := rtl/common/mxu_pkg.sv
+COMMON_RTL  := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/common/*.sv)))
+TILE_RTL    := $(sort $(wildcard rtl/tile/*.sv))
+CLUSTER_RTL := $(sort $(wildcard rtl/cluster/*.sv))
+
+# The clock gate wrapper instantiates a kit cell, whose model the kit has.
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs or its settings
+# change, not their dates: its stamp holds their hashes and is rewritten only
+# when these differ, and the stage's results depend on the stamp alone.
+#   $(call stamp,FILES,SETTINGS)   as the recipe of a stamp that depends on FORCE
+define stamp
+	$(shell mkdir -p $(@D))$(file >$@.new,$(2))
+	@sha256sum $(sort $(1)) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Runs a tool with its output in a log, and shows the log's end if it fails.
+#   $(call logged,LOG,COMMAND)
+logged = ( $(2) ) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# A level.mk names its stages with these. Each stage reads the previous
+# database (or the netlist), runs one flow script and keeps NAME.odb and
+# NAME.def in build/LEVEL/STAGE/. LAYOUT_ENV_LEVEL and LAYOUT_INPUTS_LEVEL hold
+# the level's settings and the files that every stage reads.
+#   $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT,EXTRA_INPUTS)
+define layout_stage
+$(BUILD)/$(1)/$(2)/$(1).odb $(BUILD)/$(1)/$(2)/$(1).def &: $(BUILD)/$(1)/$(2)/inputs.sha256
+	@echo "layout $(1) $(2)"
+	@$$(call logged,$$(@D)/$(2).log,$$(LAYOUT_ENV_$(1)) STAGE=$(2) STAGE_IN=$(4) STAGE_OUT=$$(@D) \
+	    $$(RUN_LAYOUT) $(3))
+
+$(BUILD)/$(1)/$(2)/inputs.sha256: $(4) $(3) $(5) $$(LAYOUT_INPUTS_$(1)) FORCE
+	$$(call stamp,$(4) $(3) $(5) $$(LAYOUT_INPUTS_$(1)),$$(LAYOUT_ENV_$(1)))
+endef
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+include flow/mxu_tile/level.mk
+include flow/mxu_cluster/level.mk
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+# The model's tests and one short run of the testbench in the simulator, with
+# the sources, macro models and bench files that design.json lists. Both fail
+# while their files are missing.
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); \
+    print(" ".join(eval(sys.argv[1], {"d": d})))' '$(1)' 2>/dev/null)
+
+DESIGN_FILES  = $(call design_list,d["files"])
+DESIGN_MODELS = $(call design_list,[f for m in d["macros"] for f in m.get("model", [])])
+TB_FILES      = $(call design_list,d["bench"]["files"])
+TB_INCLUDE    = $(call design_list,d["bench"]["inc"])
+TB_TOP        = $(call design_list,[d["bench"]["top"]])
+TB_QUICK     := +test=apb +seed=1
+
+.PHONY: test test-model test-bench
+test: test-model test-bench
+
+test-model:
+	@test -d model/tests || { echo "test: model/tests is missing"; exit 1; }
+	python3 -m pytest -q model/tests
+
+test-bench:
+	@test -f design.json || { echo "test: design.json is missing"; exit 1; }
+	@test -n "$(TB_TOP)" || { echo "test: design.json names no testbench"; exit 1; }
+	@ls $(DESIGN_FILES) $(DESIGN_MODELS) $(TB_FILES) > /dev/null
+	@mkdir -p $(BUILD)/test
+	$(call RUN_BENCH,$(TB_INCLUDE),$(DESIGN_FILES) $(DESIGN_MODELS) $(TB_FILES),\
+	    $(KIT_CELL_MODELS),$(TB_TOP),$(TB_QUICK)) 2>&1 | tee $(BUILD)/test/bench.log
+	@tail -n 1 $(BUILD)/test/bench.log | grep -qx 'BENCH PASS'
+
+# ------------------------------------------------------------------------------
+# Help
+# ------------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "make test            model tests and a short testbench run"
+	@echo "make synth-tile      tile netlist            $(BUILD)/mxu_tile/synth/"
+	@echo "make floorplan-tile  outline, grid, taps, scan flops"
+	@echo "make place-tile      placement and its timing report"
+	@echo "make tile-views      tile LEF and Liberty     $(BUILD)/mxu_tile/views/"
+	@echo "make early-tile      sign-off checks of constraints and taps on the placement"
+	@echo "make picture-tile    layout picture           $(BUILD)/mxu_tile/place/mxu_tile.png"

@@ -1,0 +1,45 @@
+# ==============================================================================
+# grid.tcl  -  tile power grid, M1 rails to M6 supply pins
+# ==============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# Rails on M1 and M2 follow the rows, M5 and M6 straps carry them up, and the
+# M6 straps are the supply pins that the cluster grid lands on. The tile's
+# share of the static drop is 0.3%, and the thin rails take most of it, so the
+# straps stand at half the kit's usual 5.4 um pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Memory grids
+# ------------------------------------------------------------------------------
+# The memories have their supplies as M4 rails under an M1 to M4 blockage, so
+# M5 straps across each macro pick them up and meet the M6 straps above.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage
