@@ -1,5 +1,5 @@
 // =============================================================================
-// mxu_cl_gather.sv  -  drain requests, result stages and merge
+// mxu_cl_gather.sv  -  drain requests, result stages and chains
 // =============================================================================
 
 module mxu_cl_gather
@@ -30,9 +30,16 @@ module mxu_cl_gather
   output logic [RES_W-1:0]                    merge_data
 );
 
-  // Token stages from the request hub to the select stage cover the branch
-  // register, RS_LAT cycles in the tile and the result stage.
-  localparam int TOKEN_STAGES = 1 + RS_LAT;
+  // Beats of tiles 0 and 2 pass two chain registers on their way to the
+  // corner, those of the other tiles one. Requests to the other tiles pass a
+  // relay register to make up the difference, so every beat reaches the
+  // corner the same number of cycles after its request and the OR stays exact.
+  localparam logic [TILES-1:0] RELAY_TILES = 6'b11_1010;
+
+  // Token stages from the request hub to the corner cover the branch
+  // register, RS_LAT cycles in the tile, the result stage and the first
+  // chain register.
+  localparam int TOKEN_STAGES = RS_LAT + 3;
   localparam int WORD_W       = RES_W / MASK_W;
 
   logic                       hub_valid_q;
@@ -42,19 +49,28 @@ module mxu_cl_gather
   logic                       hub_last_q;
 
   logic [TOKEN_STAGES-1:0]    token_valid_q;
-  logic [TOKEN_STAGES-1:0]    token_live_q;
   logic [TOKEN_STAGES-1:0]    token_last_q;
   logic [2:0]                 token_tile_q [TOKEN_STAGES];
 
-  logic [TILES-1:0][RES_W-1:0] stage_q;
   logic [TILES-1:0]           select_q;
-  logic [MASK_W-1:0]          keep_q;
-  logic                       select_valid_q;
-  logic                       select_last_q;
+  logic [TILES-1:0][RES_W-1:0] offer;
 
-  logic                       merge_valid_q;
-  logic                       merge_last_q;
-  logic [RES_W-1:0]           merge_q;
+  logic                       chain_02_valid_q;
+  logic                       chain_13_valid_q;
+  logic                       chain_45_valid_q;
+  logic [RES_W-1:0]           chain_02_q;
+  logic [RES_W-1:0]           chain_13_q;
+  logic [RES_W-1:0]           chain_45_q;
+  logic                       chain_02_enable;
+  logic                       chain_13_enable;
+  logic                       chain_45_enable;
+  logic                       chain_02_clk;
+  logic                       chain_13_clk;
+  logic                       chain_45_clk;
+
+  logic                       corner_valid_q;
+  logic                       corner_last_q;
+  logic [MASK_W-1:0]          keep_q;
 
   logic [2:0]                 token_tile;
   logic [MASK_W*8-1:0]        mask_padded;
@@ -87,38 +103,63 @@ module mxu_cl_gather
   // Request branches
   // ---------------------------------------------------------------------------
   for (genvar tile = 0; tile < TILES; tile++) begin : g_request
-    logic take;
+    logic             take;
+    logic             send;
+    logic [ROW_W-1:0] send_row;
 
     assign take = hub_live_q & (hub_tile_q == 3'(tile));
+
+    if (RELAY_TILES[tile]) begin : g_relay
+      logic             relay_q;
+      logic [ROW_W-1:0] relay_row_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          relay_q <= 1'b0;
+        end else begin
+          relay_q <= take;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (take) begin
+          relay_row_q <= hub_row_q;
+        end
+      end
+
+      assign send     = relay_q;
+      assign send_row = relay_row_q;
+    end else begin : g_direct
+      assign send     = take;
+      assign send_row = hub_row_q;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         rs_req[tile] <= 1'b0;
       end else begin
-        rs_req[tile] <= take;
+        rs_req[tile] <= send;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (take) begin
-        rs_row[tile] <= hub_row_q;
+      if (send) begin
+        rs_row[tile] <= send_row;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Token pipeline
+  // Corner token pipeline
   // ---------------------------------------------------------------------------
   // A token follows every request, live or not, so a fully masked tile's zero
   // beats come out in their place in the order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid_q <= '0;
-      token_live_q  <= '0;
       token_last_q  <= '0;
     end else begin
       token_valid_q <= {token_valid_q[TOKEN_STAGES-2:0], hub_valid_q};
-      token_live_q  <= {token_live_q[TOKEN_STAGES-2:0], hub_live_q};
       token_last_q  <= {token_last_q[TOKEN_STAGES-2:0], hub_last_q};
     end
   end
@@ -136,10 +177,24 @@ module mxu_cl_gather
   // ---------------------------------------------------------------------------
   // Result stages
   // ---------------------------------------------------------------------------
+  // The select runs on the ungated clock beside its stage and clears in
+  // reset, so a stage that holds an old or power-up value never reaches a
+  // chain. It follows the tile's own request by RS_LAT + 1 cycles.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_stage
-    logic             stage_enable;
-    logic             stage_clk;
-    logic [RES_W-1:0] data_q;
+    logic              stage_enable;
+    logic              stage_clk;
+    logic [RES_W-1:0]  data_q;
+    logic [RS_LAT-1:0] flight_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight_q       <= '0;
+        select_q[tile] <= 1'b0;
+      end else begin
+        flight_q       <= {flight_q[RS_LAT-2:0], rs_req[tile]};
+        select_q[tile] <= flight_q[RS_LAT-1];
+      end
+    end
 
     assign stage_enable = rs_valid[tile] | ~gate_en | ~rst_n;
 
@@ -154,25 +209,84 @@ module mxu_cl_gather
       data_q <= rs_data[tile];
     end
 
-    assign stage_q[tile] = data_q;
+    assign offer[tile] = data_q & {RES_W{select_q[tile]}};
   end
 
   // ---------------------------------------------------------------------------
-  // Select and merge
+  // Chain valids
   // ---------------------------------------------------------------------------
-  // The select runs on the ungated clock and clears in reset, so a stage
-  // that holds an old or power-up value never reaches the merge.
+  // Each chain register is masked by its own valid on the ungated clock, in
+  // the same way as the stages.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_q       <= '0;
-      select_valid_q <= 1'b0;
-      select_last_q  <= 1'b0;
+      chain_02_valid_q <= 1'b0;
+      chain_13_valid_q <= 1'b0;
+      chain_45_valid_q <= 1'b0;
     end else begin
-      for (int tile = 0; tile < TILES; tile++) begin
-        select_q[tile] <= token_live_q[TOKEN_STAGES-1] & (token_tile == 3'(tile));
-      end
-      select_valid_q <= token_valid_q[TOKEN_STAGES-1];
-      select_last_q  <= token_last_q[TOKEN_STAGES-1];
+      chain_02_valid_q <= select_q[0] | select_q[2];
+      chain_13_valid_q <= chain_02_valid_q | select_q[1] | select_q[3];
+      chain_45_valid_q <= select_q[4] | select_q[5];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // South chain
+  // ---------------------------------------------------------------------------
+  // Tiles 0 and 2
+  assign chain_02_enable = select_q[0] | select_q[2] | ~gate_en | ~rst_n;
+
+  mxu_clock_gate u_cg_chain_02 (
+    .clk         (clk),
+    .enable      (chain_02_enable),
+    .test_enable (scan_en),
+    .gclk        (chain_02_clk)
+  );
+
+  always_ff @(posedge chain_02_clk) begin
+    chain_02_q <= offer[0] | offer[2];
+  end
+
+  // Tiles 1 and 3
+  assign chain_13_enable = chain_02_valid_q | select_q[1] | select_q[3] | ~gate_en | ~rst_n;
+
+  mxu_clock_gate u_cg_chain_13 (
+    .clk         (clk),
+    .enable      (chain_13_enable),
+    .test_enable (scan_en),
+    .gclk        (chain_13_clk)
+  );
+
+  always_ff @(posedge chain_13_clk) begin
+    chain_13_q <= (chain_02_q & {RES_W{chain_02_valid_q}}) | offer[1] | offer[3];
+  end
+
+  // ---------------------------------------------------------------------------
+  // North chain
+  // ---------------------------------------------------------------------------
+  // Tiles 5 and 4
+  assign chain_45_enable = select_q[4] | select_q[5] | ~gate_en | ~rst_n;
+
+  mxu_clock_gate u_cg_chain_45 (
+    .clk         (clk),
+    .enable      (chain_45_enable),
+    .test_enable (scan_en),
+    .gclk        (chain_45_clk)
+  );
+
+  always_ff @(posedge chain_45_clk) begin
+    chain_45_q <= offer[4] | offer[5];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Corner
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_valid_q <= 1'b0;
+      corner_last_q  <= 1'b0;
+    end else begin
+      corner_valid_q <= token_valid_q[TOKEN_STAGES-1];
+      corner_last_q  <= token_last_q[TOKEN_STAGES-1];
     end
   end
 
@@ -182,36 +296,17 @@ module mxu_cl_gather
     end
   end
 
-  always_comb begin
-    merged = '0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      merged = merged | (stage_q[tile] & {RES_W{select_q[tile]}});
-    end
-  end
+  // The FIFO entries are the register of the last hop
+  assign merged = (chain_13_q & {RES_W{chain_13_valid_q}})
+                | (chain_45_q & {RES_W{chain_45_valid_q}});
 
   for (genvar column = 0; column < MASK_W; column++) begin : g_keep
     assign keep_bits[WORD_W*column +: WORD_W] = {WORD_W{keep_q[column]}};
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid_q <= 1'b0;
-      merge_last_q  <= 1'b0;
-    end else begin
-      merge_valid_q <= select_valid_q;
-      merge_last_q  <= select_last_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (select_valid_q) begin
-      merge_q <= merged & keep_bits;
-    end
-  end
-
-  assign merge_valid = merge_valid_q;
-  assign merge_last  = merge_last_q;
-  assign merge_data  = merge_q;
+  assign merge_valid = corner_valid_q;
+  assign merge_last  = corner_last_q;
+  assign merge_data  = merged & keep_bits;
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -222,7 +317,17 @@ module mxu_cl_gather
       select_q[tile] |-> $past(rs_valid[tile]));
   end
 
+  // Selects of relayed tiles are one cycle later than the others
   a_one_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(select_q));
+    $onehot0((select_q & RELAY_TILES) | ($past(select_q) & ~RELAY_TILES)));
+
+  a_one_source_south : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({chain_02_valid_q, select_q[1], select_q[3]}));
+
+  a_one_chain_at_corner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({chain_13_valid_q, chain_45_valid_q}));
+
+  a_chain_with_token : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (chain_13_valid_q | chain_45_valid_q) |-> corner_valid_q);
 
 endmodule

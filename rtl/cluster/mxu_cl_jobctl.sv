@@ -69,7 +69,7 @@ module mxu_cl_jobctl
   // From the cycle the job's last beat is formed, the beat reaches the tile
   // ports 3 cycles later and its write register 6 after that. The first drain
   // request reaches the tile ports 2 cycles after the write register, and a
-  // request takes 2 cycles from issue to the tile ports.
+  // request takes at least 2 cycles from issue to the tile ports.
   localparam int BEAT_TO_PORT  = 3;
   localparam int PORT_TO_WRITE = 6;
   localparam int DRAIN_MARGIN  = 2;
@@ -282,8 +282,10 @@ module mxu_cl_jobctl
   // Tile wake
   // ---------------------------------------------------------------------------
   // Each source raises demand two cycles before its branch register drives
-  // the tile, or one cycle before for a weight beat that may move only while
-  // its tile is awake. The hold keeps the tile awake WAKE_HOLD cycles after.
+  // the tile, one cycle before for a weight beat that may move only while its
+  // tile is awake, and three cycles before for a drain request that passes a
+  // relay in the gather. The hold keeps the tile awake WAKE_HOLD cycles after
+  // the latest of these.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_wake
     assign demand[tile] = (beat_present & live_q[tile])
                         | wl_demand[tile]
@@ -295,7 +297,7 @@ module mxu_cl_jobctl
         wake_q[tile] <= 1'b1;
       end else begin
         if (demand[tile]) begin
-          hold_q[tile] <= HOLD_W'(WAKE_HOLD+1);
+          hold_q[tile] <= HOLD_W'(WAKE_HOLD+2);
         end else if (hold_q[tile] != '0) begin
           hold_q[tile] <= hold_q[tile] - 1'b1;
         end

@@ -37,6 +37,6 @@ package mxu_pkg;
   localparam int WAKE_HOLD = 32;
 
   // Result FIFO entries, one for each cycle of the drain credit loop
-  localparam int RES_DEPTH = 10;
+  localparam int RES_DEPTH = 11;
 
 endpackage
