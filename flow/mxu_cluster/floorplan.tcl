@@ -52,8 +52,10 @@ for {set row 0} {$row < 4} {incr row} {
     set west_y [linsert $west_y 0 $y]
     set y [snap_up [expr {$y - $channel - $tile_height}] $m4_pitch]
 }
+# The notch's horizontal edge stands 0.1 um above the front end's top row,
+# since the grid drops a rail that lies on the outline's inner edge.
 set notch_x $east_x
-set notch_y [expr {[lindex $west_y 1] + $tile_height}]
+set notch_y [expr {[snap_down [expr {[lindex $west_y 1] + $tile_height}] $row_height] + 0.1}]
 set east_y  [list 0 [snap_up [expr {$notch_y - $channel - $tile_height}] $m4_pitch]]
 
 set outline [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
@@ -110,86 +112,415 @@ proc ports_of {patterns} {
     return $found
 }
 
-# Lays the ports in a line from (x, y) in steps of (dx, dy), with each pin
-# drawn inward from its edge by the given side.
+# Lays the ports evenly from one point to another along an edge, each pin on
+# the next track of its layer and drawn inward from the edge by the given side.
 set pin_length 0.3
-proc line_of_pins {ports layer x y dx dy inward} {
+proc line_of_pins {ports layer from to inward} {
     set width  [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($::dbu)}]
     set length $::pin_length
+    lassign $from x0 y0
+    lassign $to x1 y1
     lassign $inward ix iy
     if {$ix != 0} { set size [list $length $width] } else { set size [list $width $length] }
+    set steps [expr {max([llength $ports] - 1, 1)}]
+    set index 0
     foreach port $ports {
+        set x [expr {$x0 + ($x1 - $x0) * $index / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $index / double($steps)}]
+        if {$ix == 0} { set x [next_track $x $::track_pitch] } else { set y [next_track $y $::track_pitch] }
         set centre [list [expr {$x + $ix * $length / 2}] [expr {$y + $iy * $length / 2}]]
         place_pin -pin_name $port -layer $layer -location $centre -pin_size $size
-        set x [expr {$x + $dx}]
-        set y [expr {$y + $dy}]
+        incr index
     }
-    return [list $x $y]
 }
 
 # The router treats the notch as an obstruction, so pins on its edges stand
-# back from it by the end-of-line keep-out.
-set keep_out 0.1
+# back from it by the end-of-line keep-out. Pins on M5 and M4 share the
+# 48 nm track pitch.
+set keep_out    0.1
+set track_pitch 0.048
+set corner_gap  6.0
+set end_gap     3.0
 
-# Activations and weights on the notch's horizontal edge, from near the inner
-# corner eastward, on every third M5 track. Both lines of pins start a few
-# routing cells away from the corner, whose cells the notch half blocks.
-set corner_gap 6.0
-set m5_pitch   0.048
-set pin_step   [expr {3 * $m5_pitch}]
-set start_x    [next_track [expr {$notch_x + $corner_gap}] $m5_pitch]
-set edge_y     [expr {$notch_y - $keep_out}]
-set front      [ports_of {act_valid act_ready act_data*}]
-lappend front {*}[ports_of {wgt_valid wgt_ready wgt_tile* wgt_mem* wgt_addr* wgt_data*}]
-lassign [line_of_pins $front M5 $start_x $edge_y $pin_step 0 {0 -1}] front_end
-puts [format "pins: %d on the notch's horizontal edge, x %.2f to %.2f um" [llength $front] $start_x $front_end]
+# Weights and activations on the notch's horizontal edge. The weight port sits
+# next to the inner corner, because its register feeds the spine directly.
+# The activation lanes follow in order eastward over the rest of the edge, so
+# that every lane's ingress and splitter stand under their own pins and only
+# the compacted beat travels west to the hub.
+set edge_y       [expr {$notch_y - $keep_out}]
+set weight_span  45.0
+set weight_x     [expr {$notch_x + $corner_gap}]
+set activation_x [expr {$weight_x + $weight_span + $corner_gap}]
+set front_end_x  [expr {$width - $end_gap}]
+set weights      [ports_of {wgt_ready wgt_valid wgt_tile* wgt_mem* wgt_addr* wgt_data*}]
+set activations  [ports_of {act_ready act_valid act_data*}]
+line_of_pins $weights M5 [list $weight_x $edge_y] [list [expr {$weight_x + $weight_span}] $edge_y] {0 -1}
+line_of_pins $activations M5 [list $activation_x $edge_y] [list $front_end_x $edge_y] {0 -1}
+puts [format "pins: %d weight pins at x %.1f to %.1f um, %d activation pins at x %.1f to %.1f um" \
+          [llength $weights] $weight_x [expr {$weight_x + $weight_span}] \
+          [llength $activations] $activation_x $front_end_x]
 
-# Results on the notch's vertical edge, from near the inner corner northward
-set start_y [next_track [expr {$notch_y + $corner_gap}] $m4_pitch]
-set edge_x  [expr {$notch_x - $keep_out}]
-set back    [ports_of {res_valid res_ready res_last res_data*}]
-lassign [line_of_pins $back M4 $edge_x $start_y 0 $pin_step {-1 0}] - back_end
-puts [format "pins: %d on the notch's vertical edge, y %.2f to %.2f um" [llength $back] $start_y $back_end]
+# Results on the notch's vertical edge, on every second M4 track, in two
+# groups level with the channels that hold the FIFO's output register, so
+# that their wires cross the spine straight: the handshake and the low half
+# of the data beside the channel west of the inner corner, the high half
+# beside the channel between tiles 4 and 5.
+set edge_x      [expr {$notch_x - $keep_out}]
+set result_step [expr {2 * $track_pitch}]
+set results     [ports_of {res_ready res_valid res_last res_data*}]
+set low_half    [lrange $results 0 130]
+set high_half   [lrange $results 131 end]
+set low_y       [expr {$notch_y + 0.5}]
+set low_top     [expr {$low_y + ([llength $low_half] - 1) * $result_step}]
+set high_middle [expr {[lindex $west_y 3] - $channel / 2}]
+set high_y      [expr {$high_middle - ([llength $high_half] - 1) * $result_step / 2}]
+set high_top    [expr {$high_middle + ([llength $high_half] - 1) * $result_step / 2}]
+line_of_pins $low_half  M4 [list $edge_x $low_y]  [list $edge_x $low_top]  {-1 0}
+line_of_pins $high_half M4 [list $edge_x $high_y] [list $edge_x $high_top] {-1 0}
+puts [format "pins: %d result pins at y %.1f to %.1f and %.1f to %.1f um" \
+          [llength $results] $low_y $low_top $high_y $high_top]
 
-# South edge: the core clock enters under the spine, the reset and test pins
-# sit beside it under the first tile's port edge, and the APB port lies
-# further west under the band that holds its logic.
-set south_step [expr {10 * $m5_pitch}]
+# South edge: the core clock enters under the spine, and the reset and test
+# pins sit beside it under the first tile's port edge. The APB port lies under
+# the east band, whose lower part holds the APB slave and the register file,
+# so that neither the APB crossing nor the settings that go up to the front
+# end take room in the spine. Its pins use every second track to fit the
+# band's width.
+set south_step [expr {10 * $track_pitch}]
 set spine_x    [expr {($tile_width + $east_x) / 2}]
-set clock_x    [next_track $spine_x $m5_pitch]
-line_of_pins clk M5 $clock_x 0 0 0 {0 1}
+set clock_x    [next_track $spine_x $track_pitch]
+line_of_pins clk M5 [list $clock_x 0] [list $clock_x 0] {0 1}
 
-set test [ports_of {rst_n test_mode scan_en scan_in* scan_out*}]
-set test [lmap port $test { if {$port in {scan_in[8] scan_out[8]}} continue; set port }]
+set test   [ports_of {rst_n test_mode scan_en scan_in* scan_out*}]
+set test   [lmap port $test { if {$port in {scan_in[8] scan_out[8]}} continue; set port }]
 set test_x [expr {$clock_x - 2.0 - [llength $test] * $south_step}]
-line_of_pins $test M5 $test_x 0 $south_step 0 {0 1}
+line_of_pins $test M5 [list $test_x 0] [list [expr {$clock_x - 2.0}] 0] {0 1}
 
-set apb [ports_of {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*
-                   apb_pready apb_pslverr apb_prdata* scan_in[8] scan_out[8]}]
-set apb_x [expr {$test_x - 4.0 - [llength $apb] * $south_step}]
-lassign [line_of_pins $apb M5 $apb_x 0 $south_step 0 {0 1}] apb_end
-puts [format "pins: %d on the south edge, x %.2f to %.2f um" \
-          [expr {[llength $test] + [llength $apb] + 1}] $apb_x $clock_x]
+set east_band_x [expr {$east_x + $tile_width}]
+set apb   [ports_of {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*
+                     apb_pready apb_pslverr apb_prdata* scan_in[8] scan_out[8]}]
+set apb_x [next_track [expr {$east_band_x + 1.0}] $track_pitch]
+set apb_end [expr {$apb_x + ([llength $apb] - 1) * 2 * $track_pitch}]
+if {$apb_end > $width - 0.5} { error "floorplan: the APB pins do not fit under the east band" }
+line_of_pins $apb M5 [list $apb_x 0] [list $apb_end 0] {0 1}
+puts [format "pins: %d test and clock pins at x %.1f to %.1f um, %d APB pins at x %.1f to %.1f um" \
+          [expr {[llength $test] + 1}] $test_x $clock_x [llength $apb] $apb_x $apb_end]
 
 # ------------------------------------------------------------------------------
-# Hub region
+# Regions
 # ------------------------------------------------------------------------------
-# The broadcast hub is held to the inner corner, where the spine meets the
-# front end, so that its hops to the six branches stay short. The other units
-# settle by their pins and tiles: fences around the front and back ends would
-# pack their buses into the spine, which has the least room for wires.
-set band_low [expr {$notch_y - $channel}]
-set hub_x    [expr {$notch_x + 3 * $channel}]
-set hub      [odb::dbRegion_create $block hub]
-$hub setRegionType INCLUSIVE
-odb::dbBox_create $hub [expr {round($tile_width * $dbu)}] [expr {round($band_low * $dbu)}] \
-    [expr {round($hub_x * $dbu)}] [expr {round($notch_y * $dbu)}]
-set hub_group [odb::dbGroup_create $hub hub]
-foreach inst [$block getInsts] {
-    if {[string match {u_bcast.hub_*} [string map {\\ {}} [$inst getName]]]} { $hub_group addInst $inst }
+# Registers of each unit are held in the band that the floorplan gives it. A
+# cell joins the first region whose patterns name it. A region is one
+# rectangle, because the global placer takes a region's bounding box.
+proc region {name box patterns} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box { expr {round($value * $::dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$::block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+    if {![llength [$group getInsts]]} { error "floorplan: region $name holds no cell" }
 }
-if {![llength [$hub_group getInsts]]} { error "floorplan: no hub register found" }
-puts "region: hub, [llength [$hub_group getInsts]] cells"
+
+set band_low [expr {$notch_y - $channel}]
+
+# The broadcast hub stands at the inner corner, where the spine meets the
+# front end, so that its wires to the six branches stay short. It sits over
+# the west end of tile 3, from where the buses to tiles 0 and 2 can drop on
+# M7 over tile 3 to the channel below it and leave the spine to the others.
+set hub_x [expr {$notch_x + 3 * $channel}]
+region hub [list $notch_x $band_low $hub_x $notch_y] {u_bcast.hub_* u_bcast.u_cg_hub*}
+
+# Front end under the weight and activation pins
+region front [list $hub_x $band_low $width $notch_y] \
+    {u_ingress.* u_split.* u_compact.* u_jobctl.* u_wload.main* u_wload.skid* u_wload.ready*
+     u_wload.u_cg_main*}
+
+# Each tile's result stage stands in the spine level with its result ports,
+# and its broadcast and weight branches level with theirs, so that the wires
+# to the tile run straight across. Where two tiles face each other across the
+# spine, each takes the half on its own side.
+proc port_span {index pattern} {
+    set tile [$::block findInst u_tile$index]
+    set ys {}
+    foreach term [$tile getITerms] {
+        if {[string match $pattern [[$term getMTerm] getName]]} { lappend ys [lindex [$term getAvgXY] 2] }
+    }
+    list [expr {[tcl::mathfunc::min {*}$ys] / $::dbu}] [expr {[tcl::mathfunc::max {*}$ys] / $::dbu}]
+}
+
+# The stage reaches a little below its ports and the branches a little above
+# theirs, and the two meet midway, so that neither is packed tighter than the
+# half spine allows.
+set reach        6.0
+set spine_middle [expr {($tile_width + $notch_x) / 2}]
+foreach index {0 1 2 3 4 5} {
+    switch $index {
+        0 - 1   { lassign [list $tile_width $spine_middle] left right }
+        2 - 3   { lassign [list $spine_middle $notch_x] left right }
+        default { lassign [list $tile_width $notch_x] left right }
+    }
+    lassign [port_span $index rs_data*] result_low result_high
+    lassign [port_span $index {[bw][cl]_*}] branch_low branch_high
+    set meet [expr {($result_high + $branch_low) / 2}]
+    region stage$index [list $left [expr {$result_low - $reach}] $right $meet] \
+        [list "u_gather.g_stage\\\[$index\\\].*" "u_gather.g_request\\\[$index\\\].*"]
+    region branch$index [list $left $meet $right [expr {$branch_high + $reach}]] \
+        [list "u_bcast.g_branch\\\[$index\\\].*" "u_wload.g_branch\\\[$index\\\].*"]
+}
+
+# Result chain. The spine between a pair of tiles and the corner already
+# carries the broadcast and weight buses, so the chain leaves it: tiles 0 and
+# 2 are ORed in the south band and tiles 1 and 3 in the channel above tile 0,
+# and each hop from there runs up over the west tiles on M7. Tiles 4 and 5 are
+# ORed at the mouth of the channel west of the corner, next to the FIFO.
+set mouth 48.0
+proc channel_mouth {top} {
+    list [expr {$::tile_width - $::mouth}] [expr {$top - $::channel}] $::tile_width $top
+}
+region chain02 [channel_mouth [lindex $west_y 0]] {u_gather.chain_02* u_gather.u_cg_chain_02*}
+region chain13 [channel_mouth [lindex $west_y 1]] {u_gather.chain_13* u_gather.u_cg_chain_13*}
+region chain45 [channel_mouth [lindex $west_y 2]] {u_gather.chain_45* u_gather.u_cg_chain_45*}
+
+# The output FIFO is cut by bits between the rest of the channel west of the
+# corner, which holds the low half and the FIFO's control, and the channel
+# above tile 0, which holds the high half next to the chain register of
+# tiles 1 and 3.
+proc fifo_bits {low high} {
+    set patterns {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend patterns "u_outfifo.entry_data_q\\\[*\\\]\\\[$bit\\\]*" "u_outfifo.out_data_q\\\[$bit\\\]*"
+    }
+    return $patterns
+}
+region fifo_high [list 0 [expr {[lindex $west_y 1] - $channel}] [expr {$tile_width - $mouth}] [lindex $west_y 1]] \
+    [fifo_bits 128 255]
+region fifo_low [list 0 [expr {[lindex $west_y 2] - $channel}] [expr {$tile_width - $mouth}] [lindex $west_y 2]] \
+    {u_outfifo.*}
+
+# APB slave and register file over the APB pins
+set control_top [expr {[lindex $east_y 1] + $tile_height / 2}]
+region control [list $east_band_x 0 $width $control_top] {u_apb.* u_regs.*}
+
+# The logic in front of a chain or FIFO register goes with it, so that two
+# result buses are ORed where the register stands and only one bus leaves.
+proc take_input_logic {name} {
+    set group    [$::block findGroup $name]
+    set frontier [$group getInsts]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set driver [$other getInst]
+                    set master [$driver getMaster]
+                    if {![$other isOutputSignal] || [$driver getGroup] ne "NULL"} continue
+                    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+                    $group addInst $driver
+                    lappend next $driver
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+foreach name {chain02 chain13 chain45 fifo_high fifo_low} { take_input_logic $name }
+
+# Gates carry no unit name in the flat netlist, so each one joins a region by
+# the cells on its nets, a level of logic per pass: first only where all of
+# them lie in one region, then the region that holds most of them. A gate
+# left out of every region would be pushed out of all of them, far from its
+# nets. Registers and clock gates keep their own place, and nets of wide
+# fanout, which reach across units, are passed over.
+set fanout_limit 24
+for {set pass 0} {$pass < 10} {incr pass} {
+    set joins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]} continue
+        if {[string match ICG* [$master getName]]} continue
+        set votes {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] > $fanout_limit} continue
+            foreach other [$net getITerms] {
+                set group [[$other getInst] getGroup]
+                if {$group ne "NULL"} { dict incr votes $group }
+            }
+        }
+        if {![dict size $votes] || ($pass < 5 && [dict size $votes] > 1)} continue
+        lappend joins $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+    foreach {inst group} $joins { $group addInst $inst }
+}
+foreach group [$block getGroups] {
+    puts [format "region: %-8s %5d cells" [$group getName] [llength [$group getInsts]]]
+}
+
+# ------------------------------------------------------------------------------
+# Hops over the tiles
+# ------------------------------------------------------------------------------
+# The spine has room for about one 256-bit bus beside the broadcast and weight
+# buses, but past tiles 1 and 3, and past tile 4, it would have to carry both
+# those buses going out and the results coming back. Buses that go from one
+# channel to another therefore hop straight over a tile on M7, where there is
+# room for thousands of wires. The buses to tiles 4 and 5 stay in the spine,
+# because the mouth of the channel west of the corner is full with the
+# results that meet there.
+#
+#   buses to tiles 0 and 2           front end down over tile 3
+#   results of tile 5                down over tile 4 to their chain register
+#   results of tiles 0 and 2         south band up over tile 0 to the next one
+#   low half, results of tiles 0-3   up over tile 1 to the FIFO's low half
+#   high half, results of tiles 4-5  down over tile 1 to the FIFO's high half
+#   high half of the FIFO's output   up over tiles 1 and 4 to the upper pins
+#
+# Each bit gets a buffer at both ends of its hop, straight above each other,
+# fixed through global placement, and the wire between them is kept as it
+# is, so that no repair buffer pulls it back into the spine. Each set of hops
+# takes its own three rows in a channel.
+set hop_cell BUFx4f_ASAP7_75t_R
+set hop_rows 3
+
+# Nets that feed the branch registers of both given tiles, with those inputs
+proc shared_inputs {indexes} {
+    set inputs {}
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set tile ""
+        foreach index $indexes {
+            if {[string match "u_bcast.g_branch\\\[$index\\\].*" $name] ||
+                [string match "u_wload.g_branch\\\[$index\\\].*" $name]} { set tile $index }
+        }
+        set data [$inst findITerm D]
+        if {$tile eq "" || $data eq "NULL" || [$data getNet] eq "NULL"} continue
+        dict set inputs [$data getNet] $tile "[$inst getName]/D"
+    }
+    set shared {}
+    dict for {net loads} $inputs {
+        if {[dict size $loads] == [llength $indexes]} { dict set shared $net [dict values $loads] }
+    }
+    return $shared
+}
+
+# Nets from one region's cells to given other regions, with those inputs
+proc crossing_inputs {from to} {
+    set inputs {}
+    foreach inst [[$::block findGroup $from] getInsts] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isOutputSignal] || $net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                set group [[$other getInst] getGroup]
+                if {$group eq "NULL" || [$group getName] ni $to} continue
+                dict lappend inputs $net "[[$other getInst] getName]/[[$other getMTerm] getName]"
+            }
+        }
+    }
+    return $inputs
+}
+
+# Nets from one region's cells to ports, with the ports
+proc output_nets {from} {
+    set nets {}
+    foreach inst [[$::block findGroup $from] getInsts] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} { lappend nets $net }
+        }
+    }
+    return $nets
+}
+
+# Orientation of the row that starts at height y and covers x
+proc row_orient {x y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} { return [$row getOrient] }
+    }
+    error "floorplan: no row at ($x, $y) for a hop buffer"
+}
+
+# Buffer k of n in a set of hops: columns run from x towards x_end across the
+# given band of rows
+proc hop_place {x x_end channel_low band k n} {
+    set columns [expr {max(($n + $::hop_rows - 1) / $::hop_rows, 2)}]
+    set step    [expr {($x_end - $x) / ($columns - 1)}]
+    set column  [expr {$k / $::hop_rows}]
+    set row     [expr {$band * $::hop_rows + $k % $::hop_rows}]
+    set x [expr {round(($x + $column * $step) / $::site_width) * $::site_width}]
+    set y [expr {(ceil(($channel_low + 1.0) / $::row_height) + $row) * $::row_height}]
+    list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+}
+
+proc fix_at {buffer place} {
+    set inst [$::block findInst [get_full_name $buffer]]
+    lassign $place x y
+    $inst setOrient [row_orient $x $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# A hop towards given load pins, or towards the ports of a net without them
+proc hop {name net loads from to} {
+    if {[llength $loads]} {
+        set low [insert_buffer -buffer_cell $::hop_cell -load_pins [get_pins $loads] \
+                     -buffer_name ${name}_low -net_name ${name}_low]
+    } else {
+        set low [insert_buffer -buffer_cell $::hop_cell -net [get_nets [$net getName]] \
+                     -buffer_name ${name}_low -net_name ${name}_low]
+    }
+    set high [insert_buffer -buffer_cell $::hop_cell -load_pins [get_pins [get_full_name $low]/A] \
+                  -buffer_name ${name}_high -net_name ${name}_high]
+    fix_at $low $to
+    fix_at $high $from
+    set_dont_touch [list $low $high]
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $low]/A]]
+}
+
+proc hop_set {name pairs span from_low from_band to_low to_band} {
+    lassign $span x x_end
+    set n [dict size $pairs]
+    set k 0
+    dict for {net loads} $pairs {
+        hop hop_${name}_$k $net $loads [hop_place $x $x_end $from_low $from_band $k $n] \
+            [hop_place $x $x_end $to_low $to_band $k $n]
+        incr k
+    }
+    puts "hops: $k $name"
+}
+
+set east_channel  [um [[[$block findInst u_tile2] getBBox] yMax]]
+set front_channel $band_low
+set south_band    0.0
+set chain_channel [expr {[lindex $west_y 1] - $channel}]
+set fifo_channel  [expr {[lindex $west_y 2] - $channel}]
+set upper_channel [expr {[lindex $west_y 3] - $channel}]
+set tile3_x       [um [[[$block findInst u_tile3] getBBox] xMin]]
+set near_mouth    [list [expr {$tile_width - 2.0}] [expr {$tile_width - 40.0}]]
+set far_mouth     [list [expr {$tile_width - 44.0}] [expr {$tile_width - 100.0}]]
+
+hop_set south  [shared_inputs {0 2}]               [list [expr {$tile3_x + 4.0}] [expr {$tile3_x + 76.0}]] \
+    $front_channel 0 $east_channel 0
+hop_set tile5  [crossing_inputs stage5 chain45]    $near_mouth $upper_channel 0 $fifo_channel 0
+hop_set lower  [crossing_inputs chain02 chain13]   $near_mouth $south_band 0 $chain_channel 3
+hop_set result [crossing_inputs chain13 fifo_low]  $near_mouth $chain_channel 0 $fifo_channel 1
+hop_set merge  [crossing_inputs chain45 fifo_high] $far_mouth  $fifo_channel 2 $chain_channel 1
+set outputs {}
+foreach net [output_nets fifo_high] { dict set outputs $net {} }
+hop_set output $outputs                            $far_mouth  $chain_channel 2 $upper_channel 1
 
 set unplaced [lmap term [$block getBTerms] {
     if {[$term getFirstPinPlacementStatus] ne "NONE"} continue

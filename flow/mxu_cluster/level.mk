@@ -67,6 +67,9 @@ $(eval $(call layout_stage,mxu_cluster,stitch,$(CLUSTER_FLOW)/scan_stitch.tcl,$(
 $(eval $(call layout_stage,mxu_cluster,repair,$(CLUSTER_FLOW)/repair.tcl,$(CLUSTER_DIR)/stitch/mxu_cluster.odb))
 $(eval $(call layout_stage,mxu_cluster,place,$(CLUSTER_FLOW)/detail_place.tcl,$(CLUSTER_DIR)/repair/mxu_cluster.odb))
 
+# Trial global route of the placement, until the clock tree stage exists
+$(eval $(call layout_stage,mxu_cluster,groute,$(CLUSTER_FLOW)/global_route.tcl,$(CLUSTER_DIR)/place/mxu_cluster.odb))
+
 # Placed timing, broadcast hops and size at the slow corner
 CLUSTER_PLACED := $(CLUSTER_DIR)/place/mxu_cluster.odb
 
@@ -82,13 +85,17 @@ $(CLUSTER_DIR)/place/report.sha256: $(CLUSTER_PLACED) $(CLUSTER_FLOW)/timing.tcl
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth-cluster floorplan-cluster place-cluster early-cluster picture-cluster
+.PHONY: synth-cluster floorplan-cluster place-cluster groute-cluster early-cluster picture-cluster
 
 synth-cluster: $(CLUSTER_DIR)/synth/mxu_cluster.v
 
 floorplan-cluster: $(CLUSTER_DIR)/scan/mxu_cluster.odb
 
 place-cluster: $(CLUSTER_DIR)/place/summary.txt
+
+groute-cluster: $(CLUSTER_DIR)/groute/mxu_cluster.odb
+	@cat $(CLUSTER_DIR)/groute/summary.txt
+	@grep -h -e GRT-9011 -e '^Total ' $(CLUSTER_DIR)/groute/groute.log
 
 early-cluster: $(CLUSTER_DIR)/place/mxu_cluster.def
 	signoff run signoff/mxu_cluster.toml --early $< --out $(CLUSTER_DIR)/early
@@ -97,5 +104,5 @@ picture-cluster: $(CLUSTER_DIR)/place/mxu_cluster.png
 
 $(CLUSTER_DIR)/place/mxu_cluster.png: $(CLUSTER_DIR)/place/mxu_cluster.def $(CLUSTER_FLOW)/picture.tcl
 	@$(call logged,$(@D)/picture.log,LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_TILE_LEF)" STAGE_IN=$< \
-	    PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=1400 $(RUN_VIEWER) $(CLUSTER_FLOW)/picture.tcl)
+	    PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=3000 $(RUN_VIEWER) $(CLUSTER_FLOW)/picture.tcl)
 	@echo "picture: $@"

@@ -26,6 +26,12 @@ read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
+# Signal wires at this level are long and run on M4 to M7, at about half the
+# resistance of the platform's figure, which fits the short wires inside a
+# block. With that figure the repairs space buffers too closely, and every
+# buffer on a bus that crosses a tile on M7 pulls the bus into the spine.
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }

@@ -46,17 +46,74 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------------------
-# The flops are taken in bands of 10 um from the top down, west to east and
-# back in turn. Chains 0 to 7 start at the last tile, at the top of the west
-# column, and end on the south edge, so each takes every eighth flop of that
-# order. A chain never ends on a synchronizer's output stage.
+# The core flops are taken along a tour of the floorplan: down the spine from
+# the top, with a side trip through each channel or band that meets it, out
+# along one half of the channel and back along the other. Chains 0 to 7 start
+# at the last tile, at the top of the west column, and end on the south edge,
+# so each takes every eighth flop of the tour and every link stays within a
+# few microns. A raster order would link flops on both sides of a tile, and
+# the wire would have to go round it.
+proc um {value} { expr {double($value) / $::dbu} }
+set tile_right [um [[[$block findInst u_tile0] getBBox] xMax]]
+set notch_x    [um [[[$block findInst u_tile2] getBBox] xMin]]
+set east_band  [um [[[$block findInst u_tile2] getBBox] xMax]]
+set width      [um [[$block getDieArea] xMax]]
+set front_low  [um [[[$block findInst u_tile3] getBBox] yMax]]
+set west_tops  [lsort -real [lmap index {0 1 4 5} { um [[[$block findInst u_tile$index] getBBox] yMin] }]]
+set tile_high  [um [[[$block findInst u_tile0] getBBox] getDY]]
+set east_gap   [list [um [[[$block findInst u_tile2] getBBox] yMax]] [um [[[$block findInst u_tile3] getBBox] yMin]]]
+
+# Sort key of a flop: where its side trip leaves the spine, then how far along
+# the trip it lies.
+proc tour_key {x y} {
+    global tile_right notch_x east_band width front_low west_tops east_gap tile_high
+    if {$x >= $tile_right && $x < $notch_x} { return [list [expr {-$y}] 0.0] }
+    if {$x < $tile_right} {
+        set low 0.0
+        foreach top $west_tops {
+            if {$y < $top} break
+            set low [expr {$top + $tile_high}]
+        }
+        set middle [expr {($low + $top) / 2}]
+        if {$y >= $middle} { set along [expr {$tile_right - $x}] } else { set along [expr {$tile_right + $x}] }
+        return [list [expr {-$middle}] $along]
+    }
+    lassign $east_gap gap_low gap_high
+    if {$y >= $gap_low && $y < $gap_high} {
+        set middle [expr {($gap_low + $gap_high) / 2}]
+        if {$y < $middle} { set along [expr {$x - $notch_x}] } else { set along [expr {2 * $width - $x}] }
+        return [list [expr {-$middle}] $along]
+    }
+    set across [expr {$width - $notch_x}]
+    set middle [expr {($front_low + [lindex $west_tops 1] + $tile_high) / 2}]
+    if {$y >= $front_low} {
+        if {$y < $middle} { set along [expr {$x - $notch_x}] } else { set along [expr {2 * $across + 2 * $front_low - ($x - $notch_x)}] }
+    } elseif {$x < ($east_band + $width) / 2} {
+        set along [expr {$across + ($front_low - $y)}]
+    } else {
+        set along [expr {$across + $front_low + $y}]
+    }
+    return [list [expr {-$middle}] $along]
+}
+
+proc tour {flops} {
+    set keyed [lmap flop $flops {
+        lassign $flop x y inst
+        concat [tour_key [um $x] [um $y]] [list $inst]
+    }]
+    lmap entry [lsort -real -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# The APB flops all stand over their pins at the foot of the east band, so
+# their single chain goes up from the pins in bands of 10 um, west to east and
+# back in turn.
 set band [expr {round(10.0 * $dbu)}]
 proc snake {flops} {
     set rows {}
     foreach flop $flops { dict lappend rows [expr {[lindex $flop 1] / $::band}] $flop }
     set order {}
     set east 1
-    foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    foreach row [lsort -integer [dict keys $rows]] {
         set line [lsort -integer -index 0 [dict get $rows $row]]
         if {!$east} { set line [lreverse $line] }
         foreach flop $line { lappend order [lindex $flop 2] }
@@ -76,7 +133,7 @@ proc end_away_from_synchronizers {order} {
     lappend order $flop
 }
 
-set core_order [snake [dict get $domains clk]]
+set core_order [tour [dict get $domains clk]]
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set members {}
