@@ -928,15 +928,16 @@ the macros' abstract views and is recomputed from the first synthesis.
      - 10,459
 
 At 64% the core is about 16,340 um², which a 3:2 outline meets at about
-156.6 by 104.4 um. The first outline is 156 by 104 um (64.5% at the
-estimate), which lies within the precision of the cell estimate. The ports are on the east edge, one of the 104 um short
-sides.
+156.6 by 104.4 um, the first estimate. The flow sizes the outline again from
+the synthesized area of cells and macros at the same 64%, which gives
+162 by 108 um (17,206 um² of core), and the ports are on the east edge, one of
+the 108 um short sides.
 
 Every macro has its signal pins on one long side (84, 42 or 33.6 um) on M4 and
 blocks M1 to M4, so each pin side must face logic or a channel. The three
-weight memories need 84 + 84 + 42 = 210 um of pin side, twice the west edge,
-so they stand in a macro zone at the west end. The places below are given in
-tile coordinates.
+weight memories need 84 + 84 + 42 = 210 um of pin side, about twice the west
+edge, so they stand in a macro zone at the west end. The places below are
+given in tile coordinates, as the floorplan script places them.
 
 .. list-table::
    :header-rows: 1
@@ -946,29 +947,29 @@ tile coordinates.
      - Place (um)
      - Orientation
    * - Weight buffer 0
-     - x 1.0 to 17.72, y 10 to 94
+     - x 0.54 to 17.26, y 12 to 96
      - MY, pins east
    * - Shared pin channel
-     - x 17.72 to 23.72
+     - x 17.26 to 24.84
      - read data and write registers
    * - Weight buffer 1
-     - x 23.72 to 40.44, y 10 to 94
+     - x 24.84 to 41.56, y 12 to 96
      - R0, pins west
    * - Outlier list
-     - x 40.44 to 48.8, y 48 to 90
+     - x 41.69 to 50.05, y 33 to 75
      - MY, pins east
    * - Column stripes 0 to 7
-     - x 48.8 to 156, 13.4 um each, full height
+     - x 50 to 162, 14 um each, full height
      - lanes run east to west
    * - Accumulator bank ``b``
-     - x ``48.8 + 26.8b`` to ``57.16 + 26.8b``, y 1 to 34.6
+     - x ``61.56 + 27.36b`` to ``69.92 + 27.36b`` (within 0.1 um), y 0.58 to 34.2
      - MY, pins east
    * - Port pins
-     - east edge, y 30 to 75
+     - east edge, around its middle
      - M4 and M6
 
-The macro zone is 48.8 um wide (a 1 um margin, two buffers, a 6 um channel and
-the list). The two buffers face each other across the shared channel, which
+The macro zone is about 50 um wide (a 0.5 um margin, two buffers, a 7.6 um
+channel and the list). The two buffers face each other across the shared channel, which
 holds the read-data registers that the load path needs within a few microns of
 the macros. Their read buses cross buffer 1 and the list on M5 and M6 to the
 stationary and shadow registers, which stand in the column stripes beside the
@@ -988,12 +989,12 @@ and supplies stay on M1 to M6, and the supply pins are the M6 straps.
 
 The cluster outline is an L whose northeast quarter belongs to the cluster's
 network router. The west column stacks four tiles with three 12 um channels
-over a 12 um south band, which gives the height of
-``12 + 4 * 104 + 3 * 12 = 464`` um. A tile, the 12 um spine, a second tile
-and a 12 um strip give the width of ``156 + 12 + 156 + 12 = 336`` um. The east
-column holds two tiles and a 12 um channel below the notch, so the notch starts
-at ``2 * 104 + 12 + 12 = 232`` um, half the height, and at x 168, half the
-width. The regions are listed below.
+over a 12 um south band. With the plan's 156 by 104 um tile that gives a height
+of ``12 + 4 * 104 + 3 * 12 = 464`` um and a width of
+``156 + 12 + 156 + 12 = 336`` um, with the notch at half of each. The floorplan
+script derives every place from the tile's real size (162 by 108 um), snapped
+to the row and track grid, and the regions below are those of the built
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -1002,44 +1003,53 @@ width. The regions are listed below.
    * - Region
      - Place (um)
    * - Bounding box
-     - 336 by 464, router quarter at x above 168 and y above 232
+     - 347.976 by 479.79, router quarter at x above 173.988 and y above 239.86
    * - West column, tiles 0, 1, 4, 5 (R0, ports east)
-     - x 0 to 156, y 12 to 116, 128 to 232, 244 to 348 and 360 to 464
+     - x 0 to 162, one tile above each 12 um channel from the south band up
    * - East column, tiles 2, 3 (MY, ports west)
-     - x 168 to 324, y 0 to 104 and 116 to 220
+     - x 174 to 336, below the front band
    * - Spine (broadcast, weights, results, clock trunk)
-     - x 156 to 168, full height
-   * - Front end (ingress, splitter, compactor, weight router, hub)
-     - y 220 to 232 over x 168 to 336, and x 324 to 336 below it
-   * - Back end (gather and output FIFO)
-     - spine from y 232 up, beside the result pins
-   * - South band (APB, resets, clock entry, test)
-     - y 0 to 12 over x 0 to 168
+     - x 162 to 174, full height
+   * - Front band (ingress, splitter, compactor, weight router, hub)
+     - 12 um under the notch's horizontal edge, east of the spine
+   * - East band (APB slave, register file)
+     - x 336 to 348, below the front band
+   * - Back end (gather chain and output FIFO)
+     - chain registers in the channel mouths beside their tiles, the FIFO's
+       low half in the channel west of the corner and its high half in the
+       channel above tile 0
+   * - South band (resets, clock entry, test)
+     - 12 um under the west column
 
-The outline covers 116,928 um², of which the tiles take 97,344 um² and the
-bands 19,584 um². The top's 30,000 cells take about 4,050 um², so the channel
-width is set by routing rather than area. Across the 12 um spine the vertical
-layers M3, M5 and M7 give about 770 tracks, against about 600 bus bits
-(broadcast 173, weights 142, results 257 and about 30 of drain requests,
-wakes and settings), and M7 also carries the top's buses over the tiles. Each
-channel is 12 um wide, and all top logic lies in these bands.
+The L outline covers 125,210.5 um², of which the six tiles take
+104,976 um². Every channel is 12 um or narrower (south band 11.76, spine
+11.988, front band 11.956). The APB slave and register file stand in the east
+band rather than the south band, which keeps the APB crossing and about 170
+setting wires out of the spine, and the APB pins sit on the south edge under
+that band. The FIFO (about 1,700 um² of cells) stands outside the spine,
+because in the spine it pushed the branch registers of tiles 4 and 5 far from
+their ports.
 
-The activation and weight pins (401) are on the notch's horizontal edge
-(y 232), and at one pin every second track on M5 and M7 they take about 45 um
-from the inner corner. The result pins (259) are on the notch's vertical edge
-(x 168) and take about 30 um from the corner on M4 and M6. APB, clock, reset
-and test pins are on the south edge. The port edge of each tile faces the
-spine.
+The top's cells take about 6,450 um² after placement, 37% of the channel area,
+so the channel width is set by routing rather than area. Across the 12 um
+spine the vertical layers M3, M5 and M7 give about 570 free tracks, against
+about 570 bus bits in the stretch between a tile and the corner (broadcast and
+weights out, 311 bits, and one 256-bit result chain back). Buses that cross a
+tile therefore ride M7 over it between fixed repeater pairs, since the tiles
+use M1 to M6 only.
 
-The hub register stands at the inner corner (x 168, y 232), and a branch
-register stands beside the middle of each tile's port edge. The farthest
-middle is that of tile 5 (x 156, y 412), ``12 + 180 = 192`` um from the hub,
-and tiles 0 and 2 are 180 um away, so the hub to branch hop is at most about
-200 um. The far end of tile 5's port edge is ``12 + 232 = 244`` um from the
-corner, but with its pins grouped in the middle 45 um the farthest pin is about
-215 um away and within about 25 um of its branch register. One branch register
-for each tile therefore keeps each hop within a cycle, and the result stages
-beside the tiles return to the back end over the same distances.
+The weight pins take x 180 to 225 and the activation lanes, in lane order,
+x 231 to 345 on the notch's horizontal edge. The result pins sit on every
+second M4 track of the notch's vertical edge in two groups, level with the
+channels that the chains arrive in (y 240 to 253 and 360 to 372). APB, clock,
+reset and test pins are on the south edge. The port edge of each tile faces
+the spine.
+
+The hub register stands near the inner corner, and a branch register stands
+beside each tile's port edge. The farthest port edge is tile 5's, about
+200 um from the hub, so one branch register for each tile keeps each hop within
+a cycle, and the result stages beside the tiles return to the corner through
+the registered chain.
 
 12.3 Power grid
 ---------------

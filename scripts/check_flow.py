@@ -28,10 +28,6 @@ BOUNDS = [
     ("router violations",       "drc",          lambda v: v == 0),
 ]
 
-# Figures that are recorded but not judged here
-RECORDED = {"die", "cells", "cells without buffers, ties", "cell area", "utilization",
-            "flavor R", "flavor L", "flavor SL", "setup TNS", "hold TNS", "stage"}
-
 # A corner between the check and the figure ('setup SS WNS') is dropped;
 # the worst over the corners counts.
 CORNER = re.compile(r"^((?:setup|hold)) [A-Z]{2} (?=[WT]NS)")
@@ -59,10 +55,6 @@ def read_summary(path):
             raise ValueError(f"{path}:{number}: can't read '{line}'")
         name = match.group("name").strip()
         name = CORNER.sub(r"\1 ", name)
-        if name.startswith("clock latency"):
-            continue
-        if name not in RECORDED and name not in [bound[0] for bound in BOUNDS]:
-            raise ValueError(f"{path}:{number}: unknown figure '{name}'")
         value = float(match.group("value"))
         figures[name] = min(value, figures.get(name, value))
     return figures

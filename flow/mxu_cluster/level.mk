@@ -93,9 +93,13 @@ floorplan-cluster: $(CLUSTER_DIR)/scan/mxu_cluster.odb
 
 place-cluster: $(CLUSTER_DIR)/place/summary.txt
 
-groute-cluster: $(CLUSTER_DIR)/groute/mxu_cluster.odb
-	@cat $(CLUSTER_DIR)/groute/summary.txt
-	@grep -h -e GRT-9011 -e '^Total ' $(CLUSTER_DIR)/groute/groute.log
+groute-cluster: $(CLUSTER_DIR)/groute/overflow.txt
+	@cat $(CLUSTER_DIR)/groute/summary.txt $<
+
+# Overflow from the last line of the router's resource table
+$(CLUSTER_DIR)/groute/overflow.txt: $(CLUSTER_DIR)/groute/mxu_cluster.odb
+	@grep -h '^Total ' $(CLUSTER_DIR)/groute/groute.log | tail -n 1 | \
+	    awk '{ printf "%-30s %d tracks\n", "overflow", $$NF }' > $@
 
 early-cluster: $(CLUSTER_DIR)/place/mxu_cluster.def
 	signoff run signoff/mxu_cluster.toml --early $< --out $(CLUSTER_DIR)/early
