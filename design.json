@@ -104,6 +104,9 @@
       "model": [
         "sim/macros/fakeregfile_128x64.v"
       ]
+    },
+    {
+      "name": "mxu_tile"
     }
   ],
   "platform": "asap7",

@@ -59,7 +59,18 @@
     ],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=masked",
+      "+test=outliers",
+      "+test=multipass",
+      "+test=weights",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=apb",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,10 +27,10 @@ class mxu_tb_act_source;
     forever begin
       bit taken;
       @(posedge bus.clk);
-      taken = bus.act_valid && bus.act_ready === 1'b1;
+      taken = bus.pin_act_valid && bus.act_ready === 1'b1;
       if (taken)
         void'(queue.pop_front());
-      if (bus.act_valid && !taken) begin
+      if (bus.pin_act_valid && !taken) begin
         bus.act_valid <= 1'b1;
       end else if (queue.size() > 0 && int'($urandom % 100) < valid_percent
                    && (!wait_for_ready || bus.act_ready === 1'b1)) begin

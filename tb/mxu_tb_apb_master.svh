@@ -14,10 +14,17 @@ class mxu_tb_apb_master;
   // Clear to keep a transfer on the bus through an APB reset
   bit abort_on_reset;
 
+  // clk cycle count at the edge that ends the setup phase of the last
+  // transfer, and of the last START write (-1 until that edge)
+  longint take_cycle;
+  longint start_take_cycle;
+
   function new(virtual mxu_tb_if bus);
     this.bus        = bus;
     busy            = 1'b0;
     abort_on_reset  = 1'b1;
+    take_cycle       = -1;
+    start_take_cycle = -1;
     bus.apb_paddr   = '0;
     bus.apb_psel    = 1'b0;
     bus.apb_penable = 1'b0;
@@ -35,6 +42,8 @@ class mxu_tb_apb_master;
                 output bit [31:0] read_data, output apb_outcome_t outcome, output int cycles);
     read_data = '0;
     cycles    = 0;
+    if (write && address == ADDR_CTRL && data[0])
+      start_take_cycle = -1;
     while (busy)
       @(posedge bus.apb_clk);
     if (!now)
@@ -46,8 +55,11 @@ class mxu_tb_apb_master;
     bus.apb_pwrite  <= write;
     bus.apb_pwdata  <= data;
     @(posedge bus.apb_clk);
-    cycles = 1;
-    if (!bus.apb_rst_n && abort_on_reset) begin
+    cycles     = 1;
+    take_cycle = cycle;
+    if (write && address == ADDR_CTRL && data[0])
+      start_take_cycle = cycle;
+    if (!bus.pin_apb_rst_n && abort_on_reset) begin
       outcome = APB_ABORTED;
     end else begin
       bus.apb_penable <= 1'b1;
@@ -55,7 +67,7 @@ class mxu_tb_apb_master;
       while (cycles <= TIMEOUT_CYCLES) begin
         @(posedge bus.apb_clk);
         cycles++;
-        if (!bus.apb_rst_n && abort_on_reset) begin
+        if (!bus.pin_apb_rst_n && abort_on_reset) begin
           outcome = APB_ABORTED;
           break;
         end

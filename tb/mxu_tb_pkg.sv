@@ -54,15 +54,34 @@ package mxu_tb_pkg;
   // Shortest pass that runs at one vector per cycle
   localparam int N_MIN = 12;
 
-  // Cycles from the last accepted vector to the first res_valid (T_DRAIN).
-  // The specification leaves the value open and bounds it below, so 0 here
-  // checks the bound alone.
-  localparam int RESULT_LATENCY     = 0;
-  localparam int RESULT_LATENCY_MIN = 16;
+  // clk cycles from the transfer of a job's last one-beat vector to the
+  // first cycle with res_valid high (T_DRAIN)
+  localparam int RESULT_LATENCY = 21;
 
-  // Shortest resets, counted in cycles of each clock
-  localparam int CORE_RESET_CYCLES = 64;
+  // clk cycles from the cycle in which the core performs a START write to
+  // the first cycle with act_ready high (T_START). The core performs an
+  // access in the cycle that ends at the fourth clk edge after the take.
+  localparam int START_LATENCY = 12;
+  localparam int PERFORM_EDGE  = 4;
+
+  // Wait states of an access after an idle cycle, and back to back (T_APB)
+  localparam int APB_WAIT_STATES       = 3;
+  localparam int APB_WAIT_STATES_BURST = 4;
+
+  // apb_clk cycles after rst_n rises from which every access completes
+  localparam int APB_AFTER_CORE_RESET = 6;
+
+  // Shortest resets, in cycles of their own clocks (R_CORE, R_APB)
+  localparam int CORE_RESET_CYCLES = 1;
   localparam int APB_RESET_CYCLES  = 1;
+
+  // The units leave reset 20 cycles after a reset of at least 32 cycles ends,
+  // and 36 to 51 cycles after a one-cycle pulse begins. wgt_ready rises one
+  // cycle after that release.
+  localparam int LONG_RESET_CYCLES       = 32;
+  localparam int RELEASE_AFTER_RISE      = 20;
+  localparam int RELEASE_AFTER_PULSE_MIN = 36;
+  localparam int RELEASE_AFTER_PULSE_MAX = 51;
 
   // ---------------------------------------------------------------------------
   // Run state shared by the checkers

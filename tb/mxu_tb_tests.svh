@@ -5,6 +5,7 @@
 class mxu_tb_tests;
 
   localparam real APB_PERIOD_NS = 10.0;
+  localparam int  CLKS_PER_APB  = 15;
 
   // Power runs share one job shape
   localparam int POWER_ROWS   = 128;
@@ -26,8 +27,8 @@ class mxu_tb_tests;
     this.period_ns = period_ns;
     board   = new();
     model   = new(board);
-    monitor = new(bus, model, board);
     apb     = new(bus);
+    monitor = new(bus, model, board, apb);
     act     = new(bus);
     wgt     = new(bus);
     res     = new(bus);
@@ -66,9 +67,12 @@ class mxu_tb_tests;
   // ===========================================================================
   // Resets
   // ===========================================================================
-  // A reset is asserted between edges and held for exactly its low time, so
-  // it is released between edges too
+  // A reset is asked for between an edge of its clock and the falling edge
+  // after it, and released right at an edge, so the interface holds the pin
+  // low for exactly the given number of cycles
   task assert_core_reset();
+    @(posedge bus.clk);
+    #(period_ns / 4.0);
     bus.rst_n = 1'b0;
     monitor.core_reset();
     act.flush();
@@ -76,43 +80,50 @@ class mxu_tb_tests;
   endtask
 
   task release_core_after(int cycles);
-    #(cycles * period_ns);
+    repeat (cycles) @(posedge bus.clk);
     bus.rst_n = 1'b1;
   endtask
 
+  task assert_apb_reset();
+    @(posedge bus.apb_clk);
+    #(APB_PERIOD_NS / 4.0);
+    bus.apb_rst_n = 1'b0;
+  endtask
+
   task release_apb_after(int cycles);
-    #(cycles * APB_PERIOD_NS);
+    repeat (cycles) @(posedge bus.apb_clk);
     bus.apb_rst_n = 1'b1;
   endtask
 
   task core_reset(int cycles);
-    @(posedge bus.clk);
-    #(period_ns * 0.3);
     assert_core_reset();
     release_core_after(cycles);
   endtask
 
-  // The first APB access whose setup phase begins more than 4 apb_clk cycles
-  // after rst_n rises must complete normally
+  // Every APB access whose setup phase begins 6 or more apb_clk cycles after
+  // rst_n rises completes normally
   task first_access_after_core_reset();
     bit [31:0]    data;
     apb_outcome_t outcome;
     int           cycles;
-    while (!bus.rst_n)
+    while (!bus.pin_rst_n)
       @(posedge bus.apb_clk);
-    repeat (3) @(posedge bus.apb_clk);
+    repeat (APB_AFTER_CORE_RESET - 1) @(posedge bus.apb_clk);
     apb.transfer(1'b0, ADDR_ID, 32'h0, 1'b0, data, outcome, cycles);
     if (outcome != APB_OKAY || data !== ID_VALUE)
       fail($sformatf("first access after the core reset ended %s with 0x%08h", outcome.name(), data));
   endtask
 
-  // Both resets from time 0 at their minimum lengths
+  // Both resets at their minimum lengths, from the first edges
   task power_up();
-    bus.rst_n     = 1'b0;
-    bus.apb_rst_n = 1'b0;
+    bus.rst_n     = 1'b1;
+    bus.apb_rst_n = 1'b1;
     fork
-      release_core_after(CORE_RESET_CYCLES);
-      release_apb_after(APB_RESET_CYCLES);
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        assert_apb_reset();
+        release_apb_after(APB_RESET_CYCLES);
+      end
     join
     repeat (6) @(posedge bus.apb_clk);
   endtask
@@ -120,24 +131,45 @@ class mxu_tb_tests;
   // ===========================================================================
   // Register access
   // ===========================================================================
+  // Both sides running and past the times after a reset that the access
+  // rules count from
+  function bit settled();
+    return bus.rst_n && bus.apb_rst_n && bus.pin_rst_n && bus.pin_apb_rst_n && !monitor.in_reset
+           && $realtime - bus.rst_rise_time >= APB_AFTER_CORE_RESET * APB_PERIOD_NS
+           && $realtime - bus.apb_rst_rise_time >= 3.0 * APB_PERIOD_NS;
+  endfunction
+
+  function void check_wait_states(string what, int cycles, int expected);
+    if (cycles - 2 != expected)
+      fail($sformatf("%s took %0d wait states, expected %0d", what, cycles - 2, expected));
+  endfunction
+
   // The core may act on a write before pready, so the model takes it first
   task apb_write(bit [11:0] address, bit [31:0] data);
     bit [31:0]    ignored;
     apb_outcome_t outcome;
     int           cycles;
+    bit           timed;
+    timed = settled();
     if (mxu_tb_model::mapped(address))
       model.write_register(address, data);
     apb.transfer(1'b1, address, data, 1'b0, ignored, outcome, cycles);
     if (outcome != (mxu_tb_model::mapped(address) ? APB_OKAY : APB_ERROR))
       fail($sformatf("APB write of 0x%08h to 0x%03h ended %s", data, address, outcome.name()));
+    else if (timed && settled())
+      check_wait_states($sformatf("APB write to 0x%03h", address), cycles, APB_WAIT_STATES);
   endtask
 
   task apb_read(bit [11:0] address, output bit [31:0] data);
     apb_outcome_t outcome;
     int           cycles;
+    bit           timed;
+    timed = settled();
     apb.transfer(1'b0, address, 32'h0, 1'b0, data, outcome, cycles);
     if (outcome != (mxu_tb_model::mapped(address) ? APB_OKAY : APB_ERROR))
       fail($sformatf("APB read of 0x%03h ended %s", address, outcome.name()));
+    else if (timed && settled())
+      check_wait_states($sformatf("APB read of 0x%03h", address), cycles, APB_WAIT_STATES);
   endtask
 
   task apb_check(bit [11:0] address);
@@ -186,8 +218,12 @@ class mxu_tb_tests;
   endfunction
 
   task load_block(int tile, int slot, int kind);
-    byte       weight [LANES][8];
-    bit [31:0] item [8];
+    byte        weight [LANES][8];
+    bit [31:0]  item [8];
+    bit [1:0]   memory [24];
+    bit [7:0]   address [24];
+    bit [127:0] data [24];
+    int         count;
 
     // Weights
     for (int row = 0; row < LANES; row++)
@@ -216,17 +252,44 @@ class mxu_tb_tests;
     end
 
     // Buffer words: two rows each, buffer 1 from row 16
+    count = 0;
     for (int buffer = 0; buffer < 2; buffer++)
       for (int word = 0; word < 8; word++) begin
-        bit [127:0] data;
         for (int col = 0; col < 8; col++) begin
-          data[8*col +: 8]      = weight[16*buffer + 2*word][col];
-          data[64 + 8*col +: 8] = weight[16*buffer + 2*word + 1][col];
+          data[count][8*col +: 8]      = weight[16*buffer + 2*word][col];
+          data[count][64 + 8*col +: 8] = weight[16*buffer + 2*word + 1][col];
         end
-        wgt.push(3'(tile), 2'(buffer), 8'(8*slot + word), data);
+        memory[count]  = 2'(buffer);
+        address[count] = 8'(8*slot + word);
+        count++;
       end
-    for (int k = 0; k < ((kind == BLOCK_SPARSE) ? 4 : 8); k++)
-      wgt.push(3'(tile), MEM_LIST, 8'(8*slot + k), {$urandom, $urandom, $urandom, item[k]});
+    for (int k = 0; k < ((kind == BLOCK_SPARSE) ? 4 : 8); k++) begin
+      memory[count]  = MEM_LIST;
+      address[count] = 8'(8*slot + k);
+      data[count]    = {$urandom, $urandom, $urandom, item[k]};
+      count++;
+    end
+
+    // Words leave in a random order, so a tile's queue holds beats to
+    // different memories at once
+    for (int index = count - 1; index > 0; index--) begin
+      int         other;
+      bit [1:0]   swap_memory;
+      bit [7:0]   swap_address;
+      bit [127:0] swap_data;
+      other          = random_range(0, index);
+      swap_memory    = memory[index];
+      swap_address   = address[index];
+      swap_data      = data[index];
+      memory[index]  = memory[other];
+      address[index] = address[other];
+      data[index]    = data[other];
+      memory[other]  = swap_memory;
+      address[other] = swap_address;
+      data[other]    = swap_data;
+    end
+    for (int index = 0; index < count; index++)
+      wgt.push(3'(tile), memory[index], address[index], data[index]);
   endtask
 
   task load_slots(int first, int count, int kind);
@@ -265,8 +328,23 @@ class mxu_tb_tests;
     apb_write(ADDR_COLMASK1, mask1);
   endtask
 
+  // From a START with no job busy, act_ready rises T_START cycles after the
+  // cycle in which the core performs the write
   task start_job();
+    bit     timed;
+    longint expected;
+    timed = settled() && model.phase == mxu_tb_model::IDLE && !model.pending;
+    monitor.rise_marked = timed;
     apb_write(ADDR_CTRL, CTRL_START | (model.gate_en ? CTRL_GATE_EN : 32'h0));
+    if (timed) begin
+      expected = apb.take_cycle + PERFORM_EDGE + START_LATENCY;
+      if (monitor.rise_marked)
+        fail("act_ready did not rise before the START write ended");
+      else if (monitor.marked_rise_cycle != expected)
+        fail($sformatf("act_ready rose in cycle %0d after a START taken in cycle %0d, expected %0d",
+                       monitor.marked_rise_cycle, apb.take_cycle, expected));
+      monitor.rise_marked = 1'b0;
+    end
   endtask
 
   // The job may take all its vectors before the write ends, so the caller
@@ -656,6 +734,24 @@ class mxu_tb_tests;
     act.valid_percent = 100;
     run_job(N_MIN, 8, 16, -2);
 
+    // Every tile reads its buffers in 8 of each 16 cycles here, so a burst
+    // of 20 beats to one tile fills its queue and uses up its credits
+    step("weight queues held full by shadow reads, one tile at a time");
+    set_job(16, 28, 0);
+    queue_vectors(28 * 16, -2);
+    start_job_early();
+    wait_accepted(2, 2000);
+    for (int tile = 0; tile < TILES; tile++) begin
+      while (wgt.waiting() > 0)
+        @(posedge bus.clk);
+      if (model.phase != mxu_tb_model::VECTORS)
+        fail($sformatf("block for tile %0d offered after the vector phase", tile));
+      load_block(tile, 28, BLOCK_RANDOM);
+    end
+    wait_idle(5000);
+    wait_weights();
+    run_job(N_MIN, 1, 28, -2);
+
     step("a word of a later pass's slot rewritten around its shadow load");
     for (int offset = -4; offset <= 12; offset++) begin
       int         tile;
@@ -787,33 +883,64 @@ class mxu_tb_tests;
   // ===========================================================================
   // reset_core: rst_n alone in each kind of traffic
   // ===========================================================================
-  // A core reset in cycle 'at' of an APB write; the write must leave no trace
-  task core_reset_in_access(bit [11:0] address, bit [31:0] data, int at);
-    bit [31:0]    ignored;
-    apb_outcome_t outcome;
-    int           cycles;
+  // A core reset whose request comes 'at' clk cycles after the edge that
+  // starts the setup phase of an APB write; the write must leave no trace
+  task core_reset_in_access(bit [11:0] address, bit [31:0] data, int at, output apb_outcome_t outcome);
+    bit [31:0] ignored;
+    int        cycles;
     // The core may perform the write before the reset comes
     model.write_register(address, data);
     fork
       apb.transfer(1'b1, address, data, 1'b0, ignored, outcome, cycles);
       begin
         @(posedge bus.apb_clk);
-        repeat (at) @(posedge bus.apb_clk);
+        repeat (at) @(posedge bus.clk);
         core_reset(CORE_RESET_CYCLES);
       end
     join
     first_access_after_core_reset();
-    $display("core reset in cycle %0d of a write of 0x%08h to 0x%03h: the write ended %s after %0d cycles",
-             at, data, address, outcome.name(), cycles);
     if (outcome == APB_TIMEOUT)
-      fail($sformatf("write in flight at a core reset in its cycle %0d never ended", at));
+      fail($sformatf("write in flight at a core reset %0d cycles into it never ended", at));
+  endtask
+
+  // A write whose setup phase begins 'delay' apb_clk edges after the first
+  // edge that follows the rise of rst_n. Before 6 cycles after the rise it
+  // may end with pslverr and no effect, later it must complete.
+  task access_after_core_reset(int delay);
+    bit [31:0]    value;
+    bit [31:0]    data;
+    bit [31:0]    ignored;
+    apb_outcome_t outcome;
+    int           cycles;
+    realtime      setup_time;
+    while (!bus.pin_rst_n)
+      @(posedge bus.apb_clk);
+    repeat (delay) @(posedge bus.apb_clk);
+    setup_time = $realtime;
+    value = $urandom & 32'h7777_7777;
+    apb.transfer(1'b1, ADDR_THRESH0 + 12'h8, value, 1'b1, ignored, outcome, cycles);
+    $display("write begun %0.1f ns after rst_n rose ended %s", setup_time - bus.rst_rise_time,
+             (outcome == APB_OKAY) ? "normally" : "with pslverr");
+    if (outcome == APB_OKAY)
+      model.write_register(ADDR_THRESH0 + 12'h8, value);
+    else if (outcome != APB_ERROR)
+      fail($sformatf("write begun %0d cycles after the core reset ended %s", delay, outcome.name()));
+    else if (setup_time - bus.rst_rise_time >= APB_AFTER_CORE_RESET * APB_PERIOD_NS)
+      fail($sformatf("write begun %0.1f ns after rst_n rose ended with pslverr",
+                     setup_time - bus.rst_rise_time));
+    apb_read(ADDR_THRESH0 + 12'h8, data);
+    if (data !== model.thresh_reg[2])
+      fail($sformatf("write begun %0d cycles after the core reset ended %s, THRESH2 reads 0x%08h, expected 0x%08h",
+                     delay, outcome.name(), data, model.thresh_reg[2]));
   endtask
 
   task test_reset_core();
     bit [31:0]    data;
     apb_outcome_t outcome;
     int           cycles;
-    watchdog_cycles = 60000;
+    int           errors_seen;
+    int           writes_cut;
+    watchdog_cycles = 150000;
     program_random_thresholds();
     load_slots(0, 8, BLOCK_SPARSE);
     wait_weights();
@@ -881,15 +1008,27 @@ class mxu_tb_tests;
     first_access_after_core_reset();
     apb_check_value(ADDR_STATUS, 32'h0);
 
-    step("in each cycle of a write, to a setting and to the start bit");
+    step("in each clk cycle of a write, to a setting and to the start bit");
     set_job(8, 1, 0);
     apb.transfer(1'b0, ADDR_ID, 32'h0, 1'b0, data, outcome, cycles);
-    for (int at = 0; at <= cycles + 1; at++) begin
-      core_reset_in_access(ADDR_JOB, 32'h0000_0105, at);
+    errors_seen = 0;
+    writes_cut  = 0;
+    for (int at = 0; at <= (cycles + 1) * CLKS_PER_APB; at++) begin
+      core_reset_in_access(ADDR_JOB, 32'h0000_0105, at, outcome);
+      errors_seen += (outcome == APB_ERROR);
       apb_check_value(ADDR_JOB, 32'h0);
       set_job(8, 1, 0);
-      core_reset_in_access(ADDR_CTRL, CTRL_START | CTRL_GATE_EN, at);
+      core_reset_in_access(ADDR_CTRL, CTRL_START | CTRL_GATE_EN, at, outcome);
+      errors_seen += (outcome == APB_ERROR);
       apb_check_value(ADDR_STATUS, 32'h0);
+      writes_cut += 2;
+    end
+    $display("%0d of %0d writes met by a core reset ended with pslverr", errors_seen, writes_cut);
+
+    step("a write begun in each apb_clk cycle after the core reset ends");
+    for (int delay = 0; delay <= APB_AFTER_CORE_RESET + 1; delay++) begin
+      core_reset(CORE_RESET_CYCLES);
+      access_after_core_reset(delay);
     end
 
     step("an access during the reset gets pslverr and has no effect");
@@ -900,10 +1039,14 @@ class mxu_tb_tests;
         apb.transfer(1'b1, ADDR_JOB, 32'h0000_0203, 1'b0, data, outcome, cycles);
         if (outcome != APB_ERROR)
           fail($sformatf("write during the core reset ended %s, expected pslverr", outcome.name()));
+        else
+          check_wait_states("write refused in the core reset", cycles, 0);
         apb.transfer(1'b0, ADDR_ID, 32'h0, 1'b0, data, outcome, cycles);
         if (outcome != APB_ERROR || data !== 32'h0)
           fail($sformatf("read during the core reset ended %s with 0x%08h, expected pslverr and 0",
                          outcome.name(), data));
+        else
+          check_wait_states("read refused in the core reset", cycles, 0);
       end
     join
     first_access_after_core_reset();
@@ -915,21 +1058,24 @@ class mxu_tb_tests;
   // ===========================================================================
   // reset_apb: apb_rst_n alone, nothing replayed
   // ===========================================================================
-  // Hold the APB reset, then begin an access in the first cycle after it ends
-  task apb_reset_then_access();
+  // An access whose setup phase is the first cycle after the APB reset. The
+  // caller stands at the edge after which the reset pin rises.
+  task access_at_apb_release();
     bit [31:0]    read_data;
     apb_outcome_t outcome;
     int           cycles;
-    if (bus.apb_rst_n) begin
-      @(posedge bus.apb_clk);
-      #(APB_PERIOD_NS * 0.41);
-      bus.apb_rst_n = 1'b0;
-    end
-    release_apb_after(APB_RESET_CYCLES);
-    @(posedge bus.apb_clk);
     apb.transfer(1'b0, ADDR_ID, 32'h0, 1'b1, read_data, outcome, cycles);
     if (outcome != APB_OKAY || read_data !== ID_VALUE)
       fail($sformatf("first access after the APB reset ended %s with 0x%08h", outcome.name(), read_data));
+    else if (cycles - 2 < APB_WAIT_STATES + 2)
+      fail($sformatf("access presented as the APB reset ended took %0d wait states, so it was taken before the third edge",
+                     cycles - 2));
+  endtask
+
+  task apb_reset_then_access();
+    assert_apb_reset();
+    release_apb_after(APB_RESET_CYCLES);
+    access_at_apb_release();
   endtask
 
   // APB reset in cycle 'at' of a write (0 is the setup phase)
@@ -937,18 +1083,25 @@ class mxu_tb_tests;
     bit [31:0]    read_data;
     apb_outcome_t outcome;
     int           cycles;
+    bit           cut;
+    cut = 1'b0;
     fork
       apb.transfer(1'b1, address, data, 1'b0, read_data, outcome, cycles);
       begin
         @(posedge bus.apb_clk);
         repeat (at) @(posedge bus.apb_clk);
         if (apb.busy) begin
-          #(APB_PERIOD_NS * 0.41);
+          cut = 1'b1;
+          #(APB_PERIOD_NS / 4.0);
           bus.apb_rst_n = 1'b0;
+          release_apb_after(APB_RESET_CYCLES);
         end
       end
     join
-    apb_reset_then_access();
+    if (cut)
+      access_at_apb_release();
+    else
+      apb_reset_then_access();
   endtask
 
   task test_reset_apb();
@@ -1007,17 +1160,13 @@ class mxu_tb_tests;
 
     step("an access presented during the reset is held and performed once");
     apb.abort_on_reset = 1'b0;
-    @(posedge bus.apb_clk);
-    #(APB_PERIOD_NS * 0.41);
-    bus.apb_rst_n = 1'b0;
+    assert_apb_reset();
     fork
       release_apb_after(3);
       apb_write(ADDR_THRESH0 + 12'h8, 32'h0246_1357);
     join
     apb_check(ADDR_THRESH0 + 12'h8);
-    @(posedge bus.apb_clk);
-    #(APB_PERIOD_NS * 0.41);
-    bus.apb_rst_n = 1'b0;
+    assert_apb_reset();
     jobs = monitor.drains_done;
     fork
       release_apb_after(3);
@@ -1029,6 +1178,21 @@ class mxu_tb_tests;
     repeat (100) @(posedge bus.clk);
     if (monitor.drains_done - jobs != 1)
       fail($sformatf("a start held through the APB reset ran %0d jobs", monitor.drains_done - jobs));
+    apb_check_value(ADDR_STATUS, 32'h0);
+
+    step("in mid-traffic: the job, weights and held results go on through APB resets");
+    load_slots(1, 7, BLOCK_SPARSE);
+    wait_weights();
+    random_state();
+    for (int round = 0; round < 4; round++) begin
+      repeat (random_range(0, 60)) @(posedge bus.clk);
+      apb_reset_then_access();
+    end
+    act.valid_percent = 100;
+    res.ready_percent = 100;
+    wait_weights();
+    wait_idle(5000);
+    act.flush();
     apb_check_value(ADDR_STATUS, 32'h0);
 
     step("nothing replayed by later accesses");
@@ -1045,23 +1209,34 @@ class mxu_tb_tests;
   // ===========================================================================
   // reset_both: both resets at their minimum lengths from a random state
   // ===========================================================================
+  // Both resets around the clk cycle 'at' cycles after the edge that starts
+  // the setup phase of an APB write. The APB reset is asked for at the start
+  // of the apb_clk cycle that holds that cycle, or of the one before, and the
+  // core reset 'at' cycles in, so the two pins fall in either order, apart or
+  // overlapping, as 'at' runs on.
   task both_resets_in_access(bit [11:0] address, bit [31:0] data, int at);
     bit [31:0]    read_data;
     apb_outcome_t outcome;
     int           cycles;
+    int           apb_cycle;
     // The core may perform the write before the reset comes
     model.write_register(address, data);
+    apb_cycle = at / CLKS_PER_APB - (at / CLKS_PER_APB) % 2;
     fork
       apb.transfer(1'b1, address, data, 1'b0, read_data, outcome, cycles);
       begin
         @(posedge bus.apb_clk);
-        repeat (at) @(posedge bus.apb_clk);
-        #(APB_PERIOD_NS * 0.41);
-        bus.apb_rst_n = 1'b0;
-        assert_core_reset();
         fork
-          release_core_after(CORE_RESET_CYCLES);
-          release_apb_after(APB_RESET_CYCLES);
+          begin
+            repeat (apb_cycle) @(posedge bus.apb_clk);
+            #(APB_PERIOD_NS / 4.0);
+            bus.apb_rst_n = 1'b0;
+            release_apb_after(APB_RESET_CYCLES);
+          end
+          begin
+            repeat (at) @(posedge bus.clk);
+            core_reset(CORE_RESET_CYCLES);
+          end
         join
       end
     join
@@ -1085,7 +1260,7 @@ class mxu_tb_tests;
     bit [31:0]    data;
     apb_outcome_t outcome;
     int           length;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 150000;
 
     step("power-up at the minimum lengths: toggles equal, nothing performed");
     repeat (20) @(posedge bus.apb_clk);
@@ -1096,7 +1271,7 @@ class mxu_tb_tests;
     wait_weights();
     apb.transfer(1'b0, ADDR_ID, 32'h0, 1'b0, data, outcome, length);
 
-    for (int at = 0; at <= length + 1; at++) begin
+    for (int at = 0; at <= (length + 1) * CLKS_PER_APB; at++) begin
       random_state();
       if (at % 2)
         both_resets_in_access(ADDR_CTRL, CTRL_START | CTRL_GATE_EN, at);
@@ -1143,6 +1318,27 @@ class mxu_tb_tests;
     apb_write(ADDR_CTRL, CTRL_GATE_EN);
     apb_check(ADDR_CTRL);
     apb_write(ADDR_JOB, 32'h0);
+
+    step("back-to-back accesses, each setup phase right after the last access");
+    for (int index = 0; index < 4; index++) begin
+      bit [31:0]    value [2];
+      apb_outcome_t outcome;
+      int           cycles;
+      value[0] = $urandom & 32'h7777_7777;
+      value[1] = $urandom & 32'h7777_7777;
+      model.write_register(ADDR_THRESH0 + 12'(8 * (index % 2)), value[0]);
+      model.write_register(ADDR_THRESH0 + 12'(8 * (index % 2) + 4), value[1]);
+      apb.transfer(1'b1, ADDR_THRESH0 + 12'(8 * (index % 2)), value[0], 1'b0, data, outcome, cycles);
+      apb.transfer(1'b1, ADDR_THRESH0 + 12'(8 * (index % 2) + 4), value[1], 1'b1, data, outcome, cycles);
+      if (outcome != APB_OKAY)
+        fail($sformatf("back-to-back write ended %s", outcome.name()));
+      check_wait_states("back-to-back write", cycles, APB_WAIT_STATES_BURST);
+      apb.transfer(1'b0, ADDR_THRESH0 + 12'(8 * (index % 2)), 32'h0, 1'b1, data, outcome, cycles);
+      if (outcome != APB_OKAY || data !== value[0])
+        fail($sformatf("back-to-back read ended %s with 0x%08h, expected 0x%08h", outcome.name(), data, value[0]));
+      check_wait_states("back-to-back read", cycles, APB_WAIT_STATES_BURST);
+      apb_check(ADDR_THRESH0 + 12'(8 * (index % 2) + 4));
+    end
 
     step("read-only registers ignore writes, pslverr low");
     for (int index = 0; index < 7; index++) begin

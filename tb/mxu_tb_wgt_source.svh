@@ -32,10 +32,10 @@ class mxu_tb_wgt_source;
     forever begin
       bit taken;
       @(posedge bus.clk);
-      taken = bus.wgt_valid && bus.wgt_ready === 1'b1;
+      taken = bus.pin_wgt_valid && bus.wgt_ready === 1'b1;
       if (taken)
         void'(queue.pop_front());
-      if (bus.wgt_valid && !taken) begin
+      if (bus.pin_wgt_valid && !taken) begin
         bus.wgt_valid <= 1'b1;
       end else if (queue.size() > 0 && int'($urandom % 100) < valid_percent) begin
         bus.wgt_valid <= 1'b1;
