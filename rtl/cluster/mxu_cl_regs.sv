@@ -210,9 +210,17 @@ module mxu_cl_regs
             passes_m1_q  <= wdata_q[12:8];
             first_slot_q <= wdata_q[20:16];
           end
+          // Each word is written at a constant offset. A part-select at an
+          // offset computed from the address is read by the mutation flow's
+          // netlist simulation as a negative offset, which the simulator
+          // evaluates wrongly, leaving every lane but the first at zero.
           ADDR_THRESH0, ADDR_THRESH1, ADDR_THRESH2, ADDR_THRESH3: begin
-            for (int lane = 0; lane < LANES_PER_REG; lane++) begin
-              thresh_q[3*(LANES_PER_REG*addr_q[3:2]+lane) +: 3] <= wdata_q[4*lane +: 3];
+            for (int word = 0; word < 4; word++) begin
+              if (addr_q[3:2] == word[1:0]) begin
+                for (int lane = 0; lane < LANES_PER_REG; lane++) begin
+                  thresh_q[3*(LANES_PER_REG*word+lane) +: 3] <= wdata_q[4*lane +: 3];
+                end
+              end
             end
           end
           ADDR_COLMASK0: begin
