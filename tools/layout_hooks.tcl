@@ -18,6 +18,27 @@ proc layout_repair_design {} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree aims at a slew limit on register clock pins, in the libraries' unit.
+proc layout_clock_tree {max_slew} {
+    clock_tree_synthesis -max_slew $max_slew
+}
+
+# ------------------------------------------------------------------------------
+# Extraction and checks
+# ------------------------------------------------------------------------------
+# Extracted parasitics go to the timer directly.
+proc layout_extract {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# The router checks a routed design again and writes its violations to file.
+proc layout_route_check {file} {
+    detailed_route -check_only -output_drc $file
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 proc layout_failing_paths {file} {

@@ -4,6 +4,9 @@
 
 THREADS := 4
 
+# Detailed routing alone runs on eight threads.
+ROUTE_THREADS := 8
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -20,6 +23,10 @@ LAYOUT       := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 RUN_LAYOUT   := $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
 
+# Overflow from the last line of the global router's resource table
+#   $(call ROUTE_OVERFLOW,LOG)
+ROUTE_OVERFLOW = grep -h '^Total ' $(1) | tail -n 1 | awk '{ printf "%-28s %d tracks\n", "overflow", $$NF }'
+
 # Pictures and anything that reads DEF with the open tools
 VIEWER       := openroad
 RUN_VIEWER   := QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
@@ -32,5 +39,6 @@ SIMULATOR    := poppy
 RUN_BENCH     = $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify \
                 $(addprefix -I,$(1)) $(2) $(addprefix -v ,$(3)) --top $(4) $(5)
 EQUIV        := eqcheck
+include tools/checks.mk
 
 export LAYOUT_HOOKS THREADS
