@@ -91,6 +91,8 @@ endef
 # ------------------------------------------------------------------------------
 include flow/mxu_tile/level.mk
 include flow/mxu_cluster/level.mk
+include tools/equiv.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -108,12 +110,17 @@ TB_INCLUDE    = $(call design_list,d["bench"]["inc"])
 TB_TOP        = $(call design_list,[d["bench"]["top"]])
 TB_QUICK     := +test=apb +seed=1
 
-.PHONY: test test-model test-bench
-test: test-model test-bench
+.PHONY: test test-model test-checks test-bench
+test: test-model test-checks test-bench
 
 test-model:
 	@test -d model/tests || { echo "test: model/tests is missing"; exit 1; }
 	python3 -m pytest -q model/tests
+
+# The project's own checks, each on good and bad inputs
+test-checks:
+	@test -d scripts/tests || { echo "test: scripts/tests is missing"; exit 1; }
+	python3 -m pytest -q scripts/tests
 
 test-bench:
 	@test -f design.json || { echo "test: design.json is missing"; exit 1; }
@@ -133,6 +140,11 @@ help:
 	@echo "make synth-tile      tile netlist            $(BUILD)/mxu_tile/synth/"
 	@echo "make floorplan-tile  outline, grid, taps, scan flops"
 	@echo "make place-tile      placement and its timing report"
+	@echo "make cts-tile        clock tree, repair at both corners and its report"
+	@echo "make route-tile      routes and row fill      $(BUILD)/mxu_tile/final/"
+	@echo "make gds-tile        tile GDS                 $(BUILD)/mxu_tile/final/mxu_tile.gds"
+	@echo "make report-tile     timing and size of every stage from placement on"
 	@echo "make tile-views      tile LEF and Liberty     $(BUILD)/mxu_tile/views/"
 	@echo "make early-tile      sign-off checks of constraints and taps on the placement"
-	@echo "make picture-tile    layout picture           $(BUILD)/mxu_tile/place/mxu_tile.png"
+	@echo "make signoff-tile    sign-off of the routed tile"
+	@echo "make picture-tile    layout pictures          $(BUILD)/mxu_tile/{place,final}/mxu_tile.png"

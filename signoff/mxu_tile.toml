@@ -26,6 +26,34 @@ name  = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
+# Scan and test
+# ------------------------------------------------------------------------------
+# Layout swaps every flop for its scan twin and stitches the chains, so the
+# netlists are compared with the shift enable held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# The tile holds no synchronizer of its own, so test_mode reaches nothing. The
+# port stays, so that the cluster wires the same test ports to every tile.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile holds no synchronizer that test mode would bypass"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Activity comes from the cluster's workload run at u_tile0, over the vector
+# phase alone.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 # The tile's ports face branch and return registers of the cluster a few

@@ -8,4 +8,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Port and repair buffers join the supplies.
+global_connect
+
 save_stage

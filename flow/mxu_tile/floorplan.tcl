@@ -92,20 +92,33 @@ set channel       7.56
 set buffer_bottom [expr {($core_bottom + $core_top - $buffer_height) / 2}]
 lassign [put_macro $buffer0 $core_left $buffer_bottom MY] - - buffer0_right
 lassign [put_macro $buffer1 [expr {$buffer0_right + $channel}] $buffer_bottom R0] - - buffer1_right
+
+# The list keeps a clear gap to buffer 1, because the two M4 blockages would
+# otherwise stand closer than the M4 spacing once the list is snapped to a site.
+set list_gap    0.1
 set list_bottom [expr {($core_bottom + $core_top - $list_height) / 2}]
-lassign [put_macro $outlier_list $buffer1_right $list_bottom MY] - - zone_right
+lassign [put_macro $outlier_list [expr {$buffer1_right + $list_gap}] $list_bottom MY] - - zone_right
 puts [format "macro zone: %.2f um" [expr {$zone_right - $core_left}]]
 
 # Accumulator banks on the south edge, each centred under its pair of column
 # stripes, with its pins facing east like the drain.
+#
+# The register file leaves a 0.1 um strip free of M4 blockage along its pin
+# edge, where its M4 supply rails end. At some offsets from the track grid the
+# router runs wires into that strip and leaves spacing faults on every pin, so
+# each bank origin goes on a 0.432 um step (sites of 0.054 um against the
+# 0.144 um repeat of the M3 and M5 tracks) at an offset whose pins routed clean.
 set halo         2.0
+set bank_step    0.432
+set bank_offset  0.216
 set array_left   [expr {$zone_right + $halo}]
 set pair_width   [expr {($core_right - $array_left) / [llength $banks]}]
 set bank_width   [um [[[lindex $banks 0] getMaster] getWidth]]
 set index 0
 foreach bank $banks {
     set centre [expr {$array_left + ($index + 0.5) * $pair_width}]
-    put_macro $bank [expr {$centre - $bank_width / 2}] $core_bottom MY
+    set left   [expr {[snap [expr {$centre - $bank_width / 2 - $bank_offset}] $bank_step] + $bank_offset}]
+    put_macro $bank $left $core_bottom MY
     incr index
 }
 

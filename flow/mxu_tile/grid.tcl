@@ -17,12 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows, M5 and M6 straps carry them up, and the
 # M6 straps are the supply pins that the cluster grid lands on. The tile's
-# share of the static drop is 0.3%, and the thin rails take most of it, so the
-# straps stand at half the kit's usual 5.4 um pitch.
+# share of the static drop is 0.3%, and the thin rails take most of it. The
+# M5 straps stand at a quarter of the kit's usual 5.4 um pitch, because the
+# rows that end beside the memories reach their first strap only through the
+# rails, and a cell at such a row end dropped 3.2 mV at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,9 +34,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Memory grids
 # ------------------------------------------------------------------------------
 # The memories have their supplies as M4 rails under an M1 to M4 blockage, so
-# M5 straps across each macro pick them up and meet the M6 straps above.
+# M5 straps across each macro pick them up and meet the M6 straps above. The
+# drop analysis draws a memory's whole current at one point of its rails, so
+# these straps are wide and dense: at 0.12 um on a 2.7 um pitch an
+# accumulator bank alone dropped 2.9 mV.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo 0.5
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

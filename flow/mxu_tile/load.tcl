@@ -11,7 +11,15 @@ file mkdir $output
 # ------------------------------------------------------------------------------
 # Libraries and design
 # ------------------------------------------------------------------------------
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+# Stages time the slow and the fast corner together; a view of one corner
+# loads that corner alone.
+if {[info exists ::env(LIB_FILES_FAST)] && $::env(LIB_FILES_FAST) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES)      { read_liberty -corner slow $lib }
+    foreach lib $::env(LIB_FILES_FAST) { read_liberty -corner fast $lib }
+} else {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+}
 
 if {[info exists ::env(STAGE_IN)] && [string match *.odb $::env(STAGE_IN)]} {
     read_db $::env(STAGE_IN)
@@ -21,9 +29,24 @@ if {[info exists ::env(STAGE_IN)] && [string match *.odb $::env(STAGE_IN)]} {
     link_design $::env(DESIGN)
 }
 
-read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5 at
+# about 19.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# Once the tree stands, which the database records, the port budgets count
+# from the registers' mean clock arrival. The constraints are then read after
+# a placement estimate, so that the register nearest the mean is found on
+# loaded wires.
+set ::clock_tree_built [expr {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"}]
+if {$::clock_tree_built} { estimate_parasitics -placement }
+read_sdc $::env(SDC_FUNC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # Routing layers need the tracks, which the floorplan makes.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# mxu_cluster.toml  -  cluster top-level sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/mxu_cluster.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mxu_cluster/synth/mxu_cluster.v"
+def   = "build/mxu_cluster/final/mxu_cluster.def"
+gds   = "build/mxu_cluster/final/mxu_cluster.gds"
+
+# ------------------------------------------------------------------------------
+# Memories and the hardened tile
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "mxu_tile"
+lef  = "build/mxu_tile/views/mxu_tile.lef"
+gds  = "build/mxu_tile/final/mxu_tile.gds"
+lib  = { slow = "build/mxu_tile/views/mxu_tile.SS.lib", typical = "build/mxu_tile/views/mxu_tile.TT.lib", fast = "build/mxu_tile/views/mxu_tile.FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan and test
+# ------------------------------------------------------------------------------
+# Layout swaps every flop for its scan twin and stitches the chains through
+# the tiles, so the netlists are compared with the shift enable held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Full load is taken over the vector phase alone, so the drain that follows a
+# job does not dilute the power that the grid and the drop are judged at.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mxu_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mxu_cluster.shift.sdc"]
