@@ -148,13 +148,21 @@ module mxu_apb_slave (
   assign hold_wdata  = wdata_q;
   assign ready_seen  = ready_sync;
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge apb_clk)
+    if (rst_sync_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_pready_one_cycle : assert property (@(posedge apb_clk) disable iff (rst_sync_n !== 1'b1)
+  a_pready_one_cycle : assert property (@(posedge apb_clk) disable iff (rst_sync_n !== 1'b1 || !checks_on)
     apb_pready |=> !apb_pready);
 
-  a_pready_in_access : assert property (@(posedge apb_clk) disable iff (rst_sync_n !== 1'b1)
+  a_pready_in_access : assert property (@(posedge apb_clk) disable iff (rst_sync_n !== 1'b1 || !checks_on)
     apb_pready |-> apb_psel && apb_penable);
 
 endmodule

@@ -151,16 +151,24 @@ module mxu_cl_bcast
     assign bc_slot[tile]      = slot_q;
   end
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   // A swap reaches the tiles at least L_LOAD cycles after its shadow load
   for (genvar distance = 1; distance < L_LOAD; distance++) begin : g_check
-    a_swap_after_load : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_swap_after_load : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       hub_swap_q |-> !$past(hub_load_q, distance));
   end
 
-  a_swap_with_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_swap_with_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     hub_swap_q |-> hub_valid_q && hub_first_q);
 
 endmodule

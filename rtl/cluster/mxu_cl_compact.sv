@@ -267,14 +267,22 @@ module mxu_cl_compact
   assign beat_load      = load_q;
   assign beat_slot      = slot_q;
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   // The last-beat flag agrees with the outliers left
-  a_last_beat_empties_mask : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_last_beat_empties_mask : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     advance |-> (last_beat == ((mask & two_below) == '0)));
 
-  a_no_load_with_inject : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_load_with_inject : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     load_inject |-> !advance);
 
 endmodule

@@ -308,26 +308,34 @@ module mxu_cl_gather
   assign merge_last  = corner_last_q;
   assign merge_data  = merged & keep_bits;
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   // A live tile's data arrives exactly RS_LAT cycles after its request
   for (genvar tile = 0; tile < TILES; tile++) begin : g_check
-    a_data_with_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_data_with_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       select_q[tile] |-> $past(rs_valid[tile]));
   end
 
   // Selects of relayed tiles are one cycle later than the others
-  a_one_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0((select_q & RELAY_TILES) | ($past(select_q) & ~RELAY_TILES)));
 
-  a_one_source_south : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_source_south : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0({chain_02_valid_q, select_q[1], select_q[3]}));
 
-  a_one_chain_at_corner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_chain_at_corner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0({chain_13_valid_q, chain_45_valid_q}));
 
-  a_chain_with_token : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_chain_with_token : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (chain_13_valid_q | chain_45_valid_q) |-> corner_valid_q);
 
 endmodule

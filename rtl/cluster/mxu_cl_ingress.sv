@@ -192,16 +192,24 @@ module mxu_cl_ingress
   assign vector_event = vector_event_q;
   assign stall_event  = stall_event_q;
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_no_accept_outside_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_accept_outside_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     accept |-> phase_q);
 
-  a_skid_only_when_main_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_skid_only_when_main_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     skid_valid_q |-> main_valid_q);
 
-  a_not_ready_in_reset : assert property (@(posedge clk)
+  a_not_ready_in_reset : assert property (@(posedge clk) disable iff (!checks_on)
     !rst_early_n |=> !act_ready);
 
 endmodule

@@ -330,16 +330,24 @@ module mxu_cl_jobctl
   assign gate_en     = gate_en_q;
   assign wake        = wake_q;
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_vectors_only_in_job : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_vectors_only_in_job : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     vector_done |-> (state_q == VECTORS) || (state_q == FLUSH));
 
-  a_tiles_awake_in_reset : assert property (@(posedge clk)
+  a_tiles_awake_in_reset : assert property (@(posedge clk) disable iff (!checks_on)
     !rst_n |=> &wake);
 
-  a_drain_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_drain_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     drain_issue |-> drain_tile_q < 3'(TILES));
 
 endmodule

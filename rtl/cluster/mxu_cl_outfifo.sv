@@ -171,19 +171,27 @@ module mxu_cl_outfifo
   assign result_event = result_event_q;
   assign last_event   = last_event_q;
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_fifo_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fifo_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     in_valid |-> !((write_ptr_q == read_ptr_q) && (write_lap_q != read_lap_q)));
 
-  a_credit_never_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_never_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     issue |-> credit_q != '0);
 
-  a_credit_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pop_q |-> credit_q != COUNT_W'(RES_DEPTH) || issue);
 
-  a_no_result_in_reset : assert property (@(posedge clk)
+  a_no_result_in_reset : assert property (@(posedge clk) disable iff (!checks_on)
     !rst_n |=> !res_valid);
 
 endmodule

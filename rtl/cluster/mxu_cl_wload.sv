@@ -116,6 +116,14 @@ module mxu_cl_wload
 
   assign move = main_valid_q & (drop | (|(target_open & demand)));
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Branch registers and credits
   // ---------------------------------------------------------------------------
@@ -166,16 +174,16 @@ module mxu_cl_wload
     end
 
     // Checks
-    a_credit_never_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_never_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       send[tile] |-> credit_q[tile] != '0);
 
-    a_credit_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       credit_return_q[tile] |-> credit_q[tile] != CREDIT_W'(WL_DEPTH) || send[tile]);
   end
 
   assign wgt_ready = ready_q;
 
-  a_not_ready_in_reset : assert property (@(posedge clk)
+  a_not_ready_in_reset : assert property (@(posedge clk) disable iff (!checks_on)
     !rst_early_n |=> !wgt_ready);
 
 endmodule
