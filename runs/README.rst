@@ -1,0 +1,94 @@
+.. =============================================================================
+.. README.rst  -  table of layout and sign-off runs
+.. =============================================================================
+
+====
+Runs
+====
+
+1. Run table
+============
+
+Each run that decided something is listed below with the stage it reached.
+Slack is at SS for setup and at FF for hold, in ps. Overflow is the global
+router's count of tracks over capacity, and the DRC count is the router's
+own check after detailed routing. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 11 17 9 9 9 11 7 11 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - 01
+     - both
+     - synthesis
+     - -52 / +2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``b3b0bb1``
+   * - 02
+     - tile
+     - placement
+     - +14.7
+     - 0
+     - 
+     - 
+     - 
+     - 6,649
+     - ``75fc8bf``
+   * - 03
+     - cluster
+     - trial global route
+     - -30.0
+     - -224.8
+     - 
+     - 285,000
+     - 
+     - 
+     - ``bd72e22``
+   * - 04
+     - cluster
+     - trial global route
+     - +1.5 / -88.4
+     - 0 / -7,907
+     - 
+     - 23,259
+     - 
+     - 6,446
+     - ``0f5ed53``
+   * - 05
+     - tile
+     - GDS, sign-off
+     - +11.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,295
+     - ``685fc54``
+
+Where two slacks are given, the first is at placement and the second after
+the trial global route (run 04), or before and after the RTL fixes (run 01).
+
+2. Records
+==========
+
+The records give the failing figures, the diagnosis and the fix of each run.
+
+- Run 01, first synthesis of both levels: ``01_first_synthesis.rst``
+- Run 02, the tile at placement: ``02_tile_placement.rst``
+- Run 03, the cluster's trial placement: ``03_cluster_trial_placement.rst``
+- Run 04, the cluster at placement: ``04_cluster_placement.rst``
+- Run 05, the tile routed and signed off: ``05_tile_signoff.rst``
