@@ -12,9 +12,10 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 
 ![Routed tile, 162 by 108 um](runs/mxu_tile_routed.png)
 
-**Status: not signed off.** The tile is routed to GDS and its sign-off run is
-given below. The cluster is placed on its L-shaped floorplan with setup met,
-but its global route still overflows, so it is not routed yet.
+**Status: not signed off.** The tile is routed to GDS and gives SIGNOFF PASS
+at its own level (run 05). The cluster is placed on its L-shaped floorplan
+with setup met, but its global route still overflows, so it is not routed
+and has no sign-off run yet.
 
 ## Targets and results
 
@@ -31,12 +32,12 @@ the design, with the run that gave it (the records are in `runs/`).
 | Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | tile 0.20% at full load (sign-off); cluster not run | run 05 |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Power with three tiles masked | at most 62% of full load | not measured | |
-| Partition utilization | 64% | tile 64.6% placed, 67.7% routed | run 05 |
+| Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
 | Top channels | at most 12 um | 12.0 um widest | run 04 |
 | Throughput | 1000 vectors per kcycle | 1000 | testbench workload run, CI |
-| Vector to last accumulator write | at most 14 cycles | 11 by construction; drain latency of 21 checked exactly | testbench, CI |
+| Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
 | Cells | tile 90,000, top 60,000 planned | tile 38,877, top 25,625 synthesized | run 01 |
-| Sign-off | SIGNOFF PASS at both levels | tile: see run 05; cluster: not run | |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; cluster not run | run 05, `685fc54` |
 
 The power ratios, the cluster's IR drop, flat timing across the hierarchy and
 the cluster's sign-off run need the routed cluster. They stand in
