@@ -1094,6 +1094,14 @@ machine.
      - 90,000
      - about 110,000
 
+Synthesis of the tile at the largest allowed ``COLS = 8`` gives 38,877 cells
+and of the top's own logic 25,625 cells (the Sadachbia-MXU Runs, run 01).
+Both lie below their estimates, and the tile cannot come nearer 45,000
+because ``COLS`` is already at the top of its range, so ``COLS`` stays at 8.
+The corrected sizes are therefore about 39,000 cells for a tile and about
+26,000 for the top, about 260,000 for the cluster with its six tiles, and the
+locked planned sizes stay as ceilings with more margin than intended.
+
 13.2 IR drop
 ------------
 
