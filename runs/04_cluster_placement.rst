@@ -48,25 +48,28 @@ picture of cells by unit.
 2. Result
 =========
 
-Lines from ``build/mxu_cluster/place/summary.txt`` of the CI build::
+Lines from ``build/mxu_cluster/place/summary.txt`` of the CI build of commit
+``9a0668c``, with the tap fix::
 
    outline area                   125210.5 um2
-   cells                          36960
-   utilization of the channels    36.9 %
-   flavor SL                      2053 (5.6 %)
-   setup WNS                      3.9 ps
+   cells                          37045
+   utilization of the channels    37.0 %
+   flavor SL                      2398 (6.5 %)
+   setup WNS                      1.5 ps
    setup TNS                      0.0 ps
 
-The router's resource table after the trial global route::
+The router's resource table after the trial global route of the same
+build::
 
-   M7    2967442   395374   13.32%   0 / 1 /  3
-   Total 5668355  1357048   23.94%  11 / 9 / 23259
+   M7    2967442   400004   13.48%   0 / 1 /  1
+   Total 5668456  1373489   24.23%  11 / 8 / 24798
 
 3. Open
 =======
 
-The global route still overflows by 23,259 tracks (3.1% of the die), and
-setup after it reads -88.4 ps, because nets detour around the overflow.
+The global route still overflows by 24,798 tracks (3.3% of the die; 23,259
+in the run of ``0f5ed53``), and setup after it reads -79.2 ps, because nets
+detour around the overflow.
 Detailed routing is not started. The remaining overflow lies where the
 floorplan leaves no room: the inner corner, where the front band is 78%
 full of cells, the stretch of spine beside tile 5 (its only way in carries

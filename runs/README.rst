@@ -61,13 +61,13 @@ own check after detailed routing. Area is the standard-cell area.
    * - 04
      - cluster
      - trial global route
-     - +1.5 / -88.4
-     - 0 / -7,907
+     - +1.5 / -79.2
+     - 0 / -11,391
      - 
-     - 23,259
+     - 24,798
      - 
-     - 6,446
-     - ``0f5ed53``
+     - 6,470
+     - ``9a0668c``
    * - 05
      - tile
      - GDS, sign-off

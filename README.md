@@ -24,7 +24,7 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile routed +17.7 ps (sign-off); cluster placed +1.5 ps, -88 ps after a trial global route | runs 05 and 04, `3d6ea57` |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile routed +17.7 ps (sign-off); cluster placed +1.5 ps, -79 ps after a trial global route | run 05 `685fc54`, run 04 `9a0668c` |
 | Hold at FF | slack >= 0 | tile +5.3 ps (sign-off); cluster not timed after a clock tree | run 05 |
 | Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | run 05, early runs in CI |
 | Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; early constraint check passes | CI |
