@@ -7,7 +7,9 @@
 
 Reads the summary that a layout stage writes (one 'name  value unit' line per
 figure) and fails on every figure outside its bound unless signoff/pending
-holds the row LEVEL_flow_KEY. Exit 1 on a failure, 2 when the summary or a
+holds the row LEVEL_flow_KEY. The bounds are the specification's where it
+sets one (SLVT at most 32% of the cells) and zero or positive slack and
+counts otherwise. Exit 1 on a failure, 2 when the summary or a
 required figure is missing or a line can't be read."""
 
 import argparse
@@ -26,7 +28,11 @@ BOUNDS = [
     ("overflow",                "overflow",     lambda v: v == 0),
     ("unrouted nets",           "unrouted",     lambda v: v == 0),
     ("router violations",       "drc",          lambda v: v == 0),
+    ("SLVT share",              "slvt",         lambda v: v <= 32.0),
 ]
+
+# The share of SLVT cells is read from the flavor line's percentage
+SLVT = re.compile(r"^flavor SL\s+\d+\s+\((?P<share>[0-9.]+) %\)")
 
 # A corner between the check and the figure ('setup SS WNS') is dropped;
 # the worst over the corners counts.
@@ -50,6 +56,9 @@ def read_summary(path):
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
+        slvt = SLVT.match(line)
+        if slvt:
+            figures["SLVT share"] = float(slvt.group("share"))
         match = LINE.match(line)
         if not match:
             raise ValueError(f"{path}:{number}: can't read '{line}'")

@@ -49,3 +49,9 @@ def test_missing_slack_is_an_error():
 def test_missing_summary_is_an_error():
     code, out = run("does_not_exist.txt")
     assert code == 2
+
+
+def test_slvt_share_over_the_bound_fails():
+    code, out = run("slvt_over.txt")
+    assert code == 1
+    assert "FAIL  SLVT share" in out
