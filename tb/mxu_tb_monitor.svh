@@ -51,6 +51,9 @@ class mxu_tb_monitor;
   bit      drain_ready_low;
   int      drains_done;
 
+  // Cycles of weight transfers, for pattern checks
+  longint  weight_cycles [$];
+
   // act_ready rising, to see when a job opens. The first rise after a mark
   // is kept, and after a held start it is checked against the drain's end.
   bit      act_ready_seen;
@@ -175,8 +178,10 @@ class mxu_tb_monitor;
     if (bus.pin_act_valid && bus.act_ready === 1'b1)
       vector();
 
-    if (bus.pin_wgt_valid && bus.wgt_ready === 1'b1)
+    if (bus.pin_wgt_valid && bus.wgt_ready === 1'b1) begin
       model.write_weight(bus.pin_wgt_tile, bus.pin_wgt_mem, bus.pin_wgt_addr, bus.pin_wgt_data);
+      weight_cycles.push_back(cycle);
+    end
 
     result();
   endfunction

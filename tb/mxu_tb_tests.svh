@@ -878,6 +878,40 @@ class mxu_tb_tests;
     act.wait_for_ready = 1'b1;
     run_job(100, 1, 11, 2);
     check_drain_cycles(100);
+
+    // Every drain is 6N beats long, so its total alone never shows an odd
+    // count. Beats are taken one at a time here instead.
+    step("results taken one at a time, counters read at each count");
+    clear_counters();
+    res.single  = 1'b1;
+    res.granted = 0;
+    set_job(3, 1, 0);
+    queue_vectors(3, 3);
+    start_job();
+    wait_phase(mxu_tb_model::DRAIN, 2000);
+    for (int beat = 1; beat <= 8; beat++) begin
+      int waited;
+      res.granted = 1;
+      waited      = 0;
+      while (model.count_results < beat && waited < 1000) begin
+        @(posedge bus.clk);
+        waited++;
+      end
+      if (model.count_results != beat)
+        fail($sformatf("result beat %0d not taken after %0d cycles", beat, waited));
+      repeat (4) @(posedge bus.clk);
+      apb_check_value(ADDR_CNT_RESULTS, 32'(beat));
+      if (beat == 5) begin
+        apb_check_value(ADDR_CNT_VECTORS, 32'd3);
+        apb_check_value(ADDR_CNT_BEATS, 32'd6);
+        apb_check_value(ADDR_CNT_OUTLIERS, 32'd9);
+        apb_check_value(ADDR_CNT_STALLS, 32'(model.count_stalls));
+      end
+    end
+    res.single = 1'b0;
+    wait_idle(5000);
+    apb_check_value(ADDR_CNT_RESULTS, 32'd18);
+    check_counters(model.count_stalls);
   endtask
 
   // ===========================================================================
@@ -932,6 +966,32 @@ class mxu_tb_tests;
     if (data !== model.thresh_reg[2])
       fail($sformatf("write begun %0d cycles after the core reset ended %s, THRESH2 reads 0x%08h, expected 0x%08h",
                      delay, outcome.name(), data, model.thresh_reg[2]));
+  endtask
+
+  // A fixed burst to both buffers and the list of tile 0, slot 31
+  localparam int BURST_SLOT  = 31;
+  localparam int BURST_BEATS = 20;
+
+  task push_burst();
+    for (int word = 0; word < 8; word++) begin
+      wgt.push(3'd0, 2'd0, 8'(8 * BURST_SLOT + word), {$urandom, $urandom, $urandom, $urandom});
+      wgt.push(3'd0, 2'd1, 8'(8 * BURST_SLOT + word), {$urandom, $urandom, $urandom, $urandom});
+    end
+    for (int k = 0; k < 4; k++)
+      wgt.push(3'd0, MEM_LIST, 8'(8 * BURST_SLOT + k), {$urandom, $urandom, $urandom, $urandom});
+  endtask
+
+  // Transfer cycles of the burst, counted from its first
+  task burst_pattern(output string pattern);
+    int waited;
+    waited = 0;
+    while (monitor.weight_cycles.size() < BURST_BEATS && waited < 2000) begin
+      @(posedge bus.clk);
+      waited++;
+    end
+    pattern = "";
+    foreach (monitor.weight_cycles[index])
+      pattern = {pattern, $sformatf(" %0d", monitor.weight_cycles[index] - monitor.weight_cycles[0])};
   endtask
 
   task test_reset_core();
@@ -1030,6 +1090,28 @@ class mxu_tb_tests;
       core_reset(CORE_RESET_CYCLES);
       access_after_core_reset(delay);
     end
+
+    // After a reset the tile is asleep with its memories free and every
+    // credit back, exactly as after a long idle stretch, so a burst must pass
+    // the weight port in the same pattern of cycles
+    step("a weight burst across the release of resets of 32 to 47 cycles, against one from idle");
+    for (int length = LONG_RESET_CYCLES; length < LONG_RESET_CYCLES + 16; length++) begin
+      string after_reset;
+      string from_idle;
+      assert_core_reset();
+      monitor.weight_cycles.delete();
+      push_burst();
+      release_core_after(length);
+      burst_pattern(after_reset);
+      repeat (200) @(posedge bus.clk);
+      monitor.weight_cycles.delete();
+      push_burst();
+      burst_pattern(from_idle);
+      if (after_reset != from_idle)
+        fail($sformatf("weight burst after a reset of %0d cycles taken in cycles%s, from idle in cycles%s",
+                       length, after_reset, from_idle));
+    end
+    first_access_after_core_reset();
 
     step("an access during the reset gets pslverr and has no effect");
     fork
