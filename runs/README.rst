@@ -92,3 +92,7 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 03, the cluster's trial placement: ``03_cluster_trial_placement.rst``
 - Run 04, the cluster at placement: ``04_cluster_placement.rst``
 - Run 05, the tile routed and signed off: ``05_tile_signoff.rst``
+- Run 06, the cluster's bench, mutants and coverage: ``06_function_signoff.rst``
+
+The file ``signoff.csv`` is written by the sign-off command's ``--record``
+option from the run of record 05.
