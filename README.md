@@ -39,9 +39,10 @@ the design, with the run that gave it (the records are in `runs/`).
 | Cells | tile 90,000, top 60,000 planned | tile 38,877, top 25,625 synthesized | run 01 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; cluster not run | run 05, `685fc54` |
 
-The power ratios, the cluster's IR drop, flat timing across the hierarchy and
-the cluster's sign-off run need the routed cluster. They stand in
-`signoff/pending` or are listed as open in the run records.
+The power ratios, the cluster's IR drop and its sum with the tile's, flat
+timing across the hierarchy and the cluster's sign-off run need the routed
+cluster. Each stands in `signoff/pending` with its reason, beside the
+cluster's open global-route figures.
 
 ## Building and testing
 
