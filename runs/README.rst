@@ -78,6 +78,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 7,295
      - ``685fc54``
+   * - 07
+     - cluster
+     - trial global route
+     - +4.4 / -90.1
+     - 0 / -4,338
+     - 
+     - 27,306
+     - 
+     - 
+     - trial on ``fb80d36``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -93,6 +103,7 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 04, the cluster at placement: ``04_cluster_placement.rst``
 - Run 05, the tile routed and signed off: ``05_tile_signoff.rst``
 - Run 06, the cluster's bench, mutants and coverage: ``06_function_signoff.rst``
+- Run 07, clock gates on the output FIFO entries, not taken: ``07_fifo_clock_gates_trial.rst``
 
 The file ``signoff.csv`` is written by the sign-off command's ``--record``
 option from the run of record 05.
