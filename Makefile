@@ -135,8 +135,22 @@ test-bench:
 # Help
 # ------------------------------------------------------------------------------
 .PHONY: help
+# ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+# Builds each level to GDS and runs the sign-off command and the project's own
+# checks. The cluster has no routing stage yet, so its run fails on the
+# missing database and GDS, which is the next work; the target never skips it.
+.PHONY: signoff
+signoff: tile-views
+	$(MAKE) signoff-tile
+	$(MAKE) place-cluster groute-cluster equiv-tile equiv-cluster
+	$(MAKE) check-reset-x check-scan-tile check-scan-cluster
+	signoff run signoff/mxu_cluster.toml --out $(BUILD)/signoff/mxu_cluster.run
+
 help:
 	@echo "make test            model tests and a short testbench run"
+	@echo "make signoff         every level to GDS, the sign-off command and the own checks"
 	@echo "make synth-tile      tile netlist            $(BUILD)/mxu_tile/synth/"
 	@echo "make floorplan-tile  outline, grid, taps, scan flops"
 	@echo "make place-tile      placement and its timing report"
