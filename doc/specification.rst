@@ -79,12 +79,14 @@ the result pins.
      - Skid buffer, a branch register beside each tile and a credit counter
        for each tile, so ``wgt_ready`` never waits on a long path.
    * - Result gather
-     - Result stage beside each tile, masked by a select for that tile, and a
+     - Result stage beside each tile, masked by the selects of its tiles, and a
        registered OR chain along the spine (tiles 0 and 2, then 1 and 3, up
        from the south, tiles 5 then 4 down from the north) that meets at the
        notch's inner corner. Zero beats are made in place of a fully masked
        tile, and the beats enter an output FIFO of ``RES_DEPTH`` entries under
-       credits.
+       credits. Tiles 0 and 2, and tiles 1 and 3, face each other across the
+       spine and share one stage, since both tiles of a pair are requested
+       the same way and never return a beat in the same cycle.
    * - APB and registers
      - APB slave on ``apb_clk``, four-phase request and acknowledge handshake
        into ``clk``, register file and counters on ``clk``.
@@ -475,13 +477,14 @@ from the same c0 as in section 5.1, for a last vector of one beat.
        ``rs_req`` (Sadachbia-MXU Interface, section 11.2)
    * - c17
      - Result stage
-     - Tile data held beside the tile under the select of its tile
+     - Tile data held beside the tile under the select of its tile, in one
+       stage for tiles 0 and 2 and one for tiles 1 and 3
    * - c18
      - South chain, first hop
-     - Stages of tiles 0 and 2 ORed into the chain register beside them
+     - Stage of tiles 0 and 2 moved into the chain register in the south band
    * - c19
      - Chain, last hop
-     - That register ORed with the stages of tiles 1 and 3 beside them, or the
+     - That register ORed with the stage of tiles 1 and 3 beside them, or the
        stages of tiles 5 and 4 ORed beside tile 4
    * - c20
      - Output FIFO

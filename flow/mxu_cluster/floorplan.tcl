@@ -237,18 +237,25 @@ set band_low [expr {$notch_y - $channel}]
 # front end, so that its wires to the six branches stay short. It sits over
 # the west end of tile 3, from where the buses to tiles 0 and 2 can drop on
 # M7 over tile 3 to the channel below it and leave the spine to the others.
-set hub_x [expr {$notch_x + 3 * $channel}]
-region hub [list $notch_x $band_low $hub_x $notch_y] {u_bcast.hub_* u_bcast.u_cg_hub*}
+# The weight router's registers share the corner under their own pins, so
+# that a weight beat runs from its pin to the spine without doubling back,
+# and so does the gather's request hub with its token pipeline, which is fed
+# by job control and reaches the six request branches down the spine.
+set hub_x [expr {$notch_x + 54.0}]
+region hub [list $notch_x $band_low $hub_x $notch_y] \
+    {u_bcast.hub_* u_bcast.u_cg_hub* u_wload.main* u_wload.skid* u_wload.ready* u_wload.u_cg_main*
+     u_gather.hub_* u_gather.token_* u_gather.corner_* u_gather.keep_*}
 
-# Front end under the weight and activation pins
-region front [list $hub_x $band_low $width $notch_y] \
-    {u_ingress.* u_split.* u_compact.* u_jobctl.* u_wload.main* u_wload.skid* u_wload.ready*
-     u_wload.u_cg_main*}
+# Ingress, splitter, compactor and job control under the activation pins.
+# Job control stays here because the thresholds that it holds for every
+# lane keep each lane of the splitter under its own pins.
+region front [list $hub_x $band_low $width $notch_y] {u_ingress.* u_split.* u_compact.* u_jobctl.*}
 
-# Each tile's result stage stands in the spine level with its result ports,
-# and its broadcast and weight branches level with theirs, so that the wires
-# to the tile run straight across. Where two tiles face each other across the
-# spine, each takes the half on its own side.
+# Each result stage stands in the spine level with its tile's result ports,
+# and each tile's broadcast and weight branches level with its own, so that
+# the wires to the tile run straight across. Tiles 0 and 2, and tiles 1 and
+# 3, face each other and share a stage across the whole spine; branches of
+# facing tiles each take the half on their own side.
 proc port_span {index pattern} {
     set tile [$::block findInst u_tile$index]
     set ys {}
@@ -260,21 +267,42 @@ proc port_span {index pattern} {
 
 # The stage reaches a little below its ports and the branches a little above
 # theirs, and the two meet midway, so that neither is packed tighter than the
-# half spine allows.
+# spine allows.
 set reach        6.0
 set spine_middle [expr {($tile_width + $notch_x) / 2}]
+foreach index {0 1 2 3 4 5} {
+    lassign [port_span $index rs_data*] result_low result_high
+    lassign [port_span $index {[bw][cl]_*}] branch_low branch_high
+    dict set meets $index [expr {($result_high + $branch_low) / 2}]
+    dict set lows $index [expr {$result_low - $reach}]
+    dict set highs $index [expr {$branch_high + $reach}]
+}
+set upper_low [expr {[lindex $west_y 3] - $channel}]
+
+# Tile 5's stage stands in the channel below it instead, where its hop
+# starts, so that the spine beside the tile carries only through wires.
+foreach stage {0 1 2 3} tiles {{0 2} {1 3} 4 5} {
+    set low  [tcl::mathfunc::min {*}[lmap index $tiles { dict get $lows $index }]]
+    set meet [tcl::mathfunc::min {*}[lmap index $tiles { dict get $meets $index }]]
+    set box  [list $tile_width $low $notch_x $meet]
+    if {$stage == 3} { set box [list [expr {$tile_width - 24.0}] $upper_low $notch_x [lindex $west_y 3]] }
+    region stage$stage $box \
+        [concat [list "u_gather.g_stage\\\[$stage\\\].*"] \
+             [lmap index $tiles { string cat "u_gather.g_request\\\[$index\\\].*" }] \
+             [lmap index $tiles { string cat "u_gather.g_select\\\[$index\\\].*" }]]
+}
 foreach index {0 1 2 3 4 5} {
     switch $index {
         0 - 1   { lassign [list $tile_width $spine_middle] left right }
         2 - 3   { lassign [list $spine_middle $notch_x] left right }
         default { lassign [list $tile_width $notch_x] left right }
     }
-    lassign [port_span $index rs_data*] result_low result_high
-    lassign [port_span $index {[bw][cl]_*}] branch_low branch_high
-    set meet [expr {($result_high + $branch_low) / 2}]
-    region stage$index [list $left [expr {$result_low - $reach}] $right $meet] \
-        [list "u_gather.g_stage\\\[$index\\\].*" "u_gather.g_request\\\[$index\\\].*"]
-    region branch$index [list $left $meet $right [expr {$branch_high + $reach}]] \
+    set meet [dict get $meets $index]
+    if {$index in {0 1 2 3}} {
+        set partner [expr {$index ^ 2}]
+        set meet [tcl::mathfunc::min $meet [dict get $meets $partner]]
+    }
+    region branch$index [list $left $meet $right [dict get $highs $index]] \
         [list "u_bcast.g_branch\\\[$index\\\].*" "u_wload.g_branch\\\[$index\\\].*"]
 }
 
@@ -289,12 +317,28 @@ proc channel_mouth {top} {
 }
 region chain02 [channel_mouth [lindex $west_y 0]] {u_gather.chain_02* u_gather.u_cg_chain_02*}
 region chain13 [channel_mouth [lindex $west_y 1]] {u_gather.chain_13* u_gather.u_cg_chain_13*}
-region chain45 [channel_mouth [lindex $west_y 2]] {u_gather.chain_45* u_gather.u_cg_chain_45*}
 
-# The output FIFO is cut by bits between the rest of the channel west of the
-# corner, which holds the low half and the FIFO's control, and the channel
-# above tile 0, which holds the high half next to the chain register of
-# tiles 1 and 3.
+# The high half of the chain goes the other way, up to the channel below
+# tile 5, so that the spine beside tile 4 carries only half of its results
+# beside the buses to tiles 4 and 5. Tile 5's high half is ORed there
+# without a hop, and the sum hops down over tiles 4 and 1 to the FIFO's
+# high half.
+set chain45_high {}
+for {set bit 128} {$bit < 256} {incr bit} { lappend chain45_high "u_gather.chain_45_q\\\[$bit\\\]*" }
+region chain45hi [list [expr {$tile_width - 72.0}] $upper_low [expr {$tile_width - 24.0}] [lindex $west_y 3]] \
+    $chain45_high
+
+# Tiles 4 and 5 are ORed at the mouth of the channel west of the corner,
+# where their results arrive from the spine and from the hop over tile 4.
+set fifo_channel_low [expr {[lindex $west_y 2] - $channel}]
+set chain45_x        [expr {$tile_width - $mouth}]
+region chain45 [list $chain45_x $fifo_channel_low $tile_width [lindex $west_y 2]] \
+    {u_gather.chain_45* u_gather.u_cg_chain_45*}
+
+# The output FIFO is cut by bits between the channel west of the corner,
+# which holds the low half and the FIFO's control, and the channel above
+# tile 0, which holds the high half next to the chain register of tiles 1
+# and 3.
 proc fifo_bits {low high} {
     set patterns {}
     for {set bit $low} {$bit <= $high} {incr bit} {
@@ -304,8 +348,14 @@ proc fifo_bits {low high} {
 }
 region fifo_high [list 0 [expr {[lindex $west_y 1] - $channel}] [expr {$tile_width - $mouth}] [lindex $west_y 1]] \
     [fifo_bits 128 255]
-region fifo_low [list 0 [expr {[lindex $west_y 2] - $channel}] [expr {$tile_width - $mouth}] [lindex $west_y 2]] \
-    {u_outfifo.*}
+
+# The FIFO's merge gates and control share the mouth with the chain
+# register, so that each bit is merged where the results of tiles 0 to 3
+# come up over tile 1, and only the write bus goes on into the channel.
+set fifo_low [odb::dbGroup_create [$block findRegion chain45] fifo_low]
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [string match u_outfifo.* [$inst getName]]} { $fifo_low addInst $inst }
+}
 
 # APB slave and register file over the APB pins
 set control_top [expr {[lindex $east_y 1] + $tile_height / 2}]
@@ -335,7 +385,45 @@ proc take_input_logic {name} {
         set frontier $next
     }
 }
-foreach name {chain02 chain13 chain45 fifo_high fifo_low} { take_input_logic $name }
+foreach name {chain02 chain13 chain45 chain45hi fifo_high fifo_low} { take_input_logic $name }
+
+# The low half is then cut into slices of bits along the rest of the
+# channel, each with every entry, the read mux and the output register of
+# its bits, so that only the write bus and the output bus run along it.
+proc take_cone {group from inst} {
+    $from removeInst $inst
+    $group addInst $inst
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set driver [$other getInst]
+            if {![$other isOutputSignal] || [$driver getGroup] ne $from} continue
+            if {[[$driver getMaster] isSequential]} continue
+            take_cone $group $from $driver
+        }
+    }
+}
+
+set slice_bits  8
+set slice_count [expr {128 / $slice_bits}]
+set slice_width [expr {$chain45_x / $slice_count}]
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+    set x0 [expr {$chain45_x - ($slice + 1) * $slice_width}]
+    set region [odb::dbRegion_create $block fifo_slice$slice]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($fifo_channel_low * $dbu)}] \
+        [expr {round(($x0 + $slice_width) * $dbu)}] [expr {round([lindex $west_y 2] * $dbu)}]
+    set group [odb::dbGroup_create $region fifo_slice$slice]
+    set low  [expr {$slice * $slice_bits}]
+    set high [expr {$low + $slice_bits - 1}]
+    foreach inst [$fifo_low getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_outfifo\.(entry_data_q\[\d+\]|out_data_q)\[(\d+)\]} $name -> kind bit]} continue
+        if {$bit >= $low && $bit <= $high} { take_cone $group $fifo_low $inst }
+    }
+}
 
 # Gates carry no unit name in the flat netlist, so each one joins a region by
 # the cells on its nets, a level of logic per pass: first only where all of
@@ -514,10 +602,10 @@ set far_mouth     [list [expr {$tile_width - 44.0}] [expr {$tile_width - 100.0}]
 
 hop_set south  [shared_inputs {0 2}]               [list [expr {$tile3_x + 4.0}] [expr {$tile3_x + 76.0}]] \
     $front_channel 0 $east_channel 0
-hop_set tile5  [crossing_inputs stage5 chain45]    $near_mouth $upper_channel 0 $fifo_channel 0
+hop_set tile5  [crossing_inputs stage3 chain45]    $near_mouth $upper_channel 0 $fifo_channel 0
 hop_set lower  [crossing_inputs chain02 chain13]   $near_mouth $south_band 0 $chain_channel 3
 hop_set result [crossing_inputs chain13 fifo_low]  $near_mouth $chain_channel 0 $fifo_channel 1
-hop_set merge  [crossing_inputs chain45 fifo_high] $far_mouth  $fifo_channel 2 $chain_channel 1
+hop_set merge  [crossing_inputs chain45hi fifo_high] $far_mouth $upper_channel 2 $chain_channel 1
 set outputs {}
 foreach net [output_nets fifo_high] { dict set outputs $net {} }
 hop_set output $outputs                            $far_mouth  $chain_channel 2 $upper_channel 1

@@ -53,7 +53,6 @@ module mxu_cl_gather
   logic [2:0]                 token_tile_q [TOKEN_STAGES];
 
   logic [TILES-1:0]           select_q;
-  logic [TILES-1:0][RES_W-1:0] offer;
 
   logic                       chain_02_valid_q;
   logic                       chain_13_valid_q;
@@ -175,15 +174,12 @@ module mxu_cl_gather
   assign mask_padded = (MASK_W*8)'(col_mask);
 
   // ---------------------------------------------------------------------------
-  // Result stages
+  // Result selects
   // ---------------------------------------------------------------------------
-  // The select runs on the ungated clock beside its stage and clears in
-  // reset, so a stage that holds an old or power-up value never reaches a
-  // chain. It follows the tile's own request by RS_LAT + 1 cycles.
-  for (genvar tile = 0; tile < TILES; tile++) begin : g_stage
-    logic              stage_enable;
-    logic              stage_clk;
-    logic [RES_W-1:0]  data_q;
+  // The select runs on the ungated clock and clears in reset, so a stage that
+  // holds an old or power-up value never reaches a chain. It follows the
+  // tile's own request by RS_LAT + 1 cycles.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_select
     logic [RS_LAT-1:0] flight_q;
 
     always_ff @(posedge clk) begin
@@ -195,8 +191,30 @@ module mxu_cl_gather
         select_q[tile] <= flight_q[RS_LAT-1];
       end
     end
+  end
 
-    assign stage_enable = rs_valid[tile] | ~gate_en | ~rst_n;
+  // ---------------------------------------------------------------------------
+  // Result stages
+  // ---------------------------------------------------------------------------
+  // Tiles 0 and 2, and tiles 1 and 3, face each other across the spine and
+  // share one stage. Both tiles of a pair are requested directly or both
+  // through a relay, so their beats never arrive in the same cycle, and only
+  // one 256-bit bus leaves the pair.
+  localparam int STAGES = 4;
+  localparam int STAGE_WEST [STAGES] = '{0, 1, 4, 5};
+  localparam int STAGE_EAST [STAGES] = '{2, 3, 4, 5};
+
+  logic [STAGES-1:0][RES_W-1:0] offer;
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    localparam int WEST = STAGE_WEST[stage];
+    localparam int EAST = STAGE_EAST[stage];
+
+    logic             stage_enable;
+    logic             stage_clk;
+    logic [RES_W-1:0] data_q;
+
+    assign stage_enable = rs_valid[WEST] | rs_valid[EAST] | ~gate_en | ~rst_n;
 
     mxu_clock_gate u_cg_stage (
       .clk         (clk),
@@ -206,10 +224,10 @@ module mxu_cl_gather
     );
 
     always_ff @(posedge stage_clk) begin
-      data_q <= rs_data[tile];
+      data_q <= rs_valid[WEST] ? rs_data[WEST] : rs_data[EAST];
     end
 
-    assign offer[tile] = data_q & {RES_W{select_q[tile]}};
+    assign offer[stage] = data_q & {RES_W{select_q[WEST] | select_q[EAST]}};
   end
 
   // ---------------------------------------------------------------------------
@@ -243,7 +261,7 @@ module mxu_cl_gather
   );
 
   always_ff @(posedge chain_02_clk) begin
-    chain_02_q <= offer[0] | offer[2];
+    chain_02_q <= offer[0];
   end
 
   // Tiles 1 and 3
@@ -257,7 +275,7 @@ module mxu_cl_gather
   );
 
   always_ff @(posedge chain_13_clk) begin
-    chain_13_q <= (chain_02_q & {RES_W{chain_02_valid_q}}) | offer[1] | offer[3];
+    chain_13_q <= (chain_02_q & {RES_W{chain_02_valid_q}}) | offer[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -274,7 +292,7 @@ module mxu_cl_gather
   );
 
   always_ff @(posedge chain_45_clk) begin
-    chain_45_q <= offer[4] | offer[5];
+    chain_45_q <= offer[2] | offer[3];
   end
 
   // ---------------------------------------------------------------------------
@@ -328,6 +346,10 @@ module mxu_cl_gather
   // Selects of relayed tiles are one cycle later than the others
   a_one_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0((select_q & RELAY_TILES) | ($past(select_q) & ~RELAY_TILES)));
+
+  // Tiles that share a stage never return a beat in the same cycle
+  a_one_beat_per_stage : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    $onehot0({rs_valid[0], rs_valid[2]}) && $onehot0({rs_valid[1], rs_valid[3]}));
 
   a_one_source_south : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0({chain_02_valid_q, select_q[1], select_q[3]}));
