@@ -25,6 +25,28 @@ proc layout_clock_tree {max_slew} {
     clock_tree_synthesis -max_slew $max_slew
 }
 
+# The tree builder spends skew on timing unless it is bounded.
+proc layout_clock_tree_bounded {max_slew max_skew} {
+    clock_tree_synthesis -max_slew $max_slew -max_skew $max_skew
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The kit has no diode, so violations on global routes are bridged in metal.
+proc layout_repair_antennas {} {
+    repair_antennas -jumper_only
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+# Options that end a detailed route after a wall time in seconds, with the
+# violations of that moment left in the design
+proc layout_route_time_limit {seconds} {
+    list -droute_time_limit $seconds
+}
+
 # ------------------------------------------------------------------------------
 # Extraction and checks
 # ------------------------------------------------------------------------------
