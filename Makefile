@@ -74,16 +74,17 @@ logged = ( $(2) ) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exi
 # A level.mk names its stages with these. Each stage reads the previous
 # database (or the netlist), runs one flow script and keeps NAME.odb and
 # NAME.def in build/LEVEL/STAGE/. LAYOUT_ENV_LEVEL and LAYOUT_INPUTS_LEVEL hold
-# the level's settings and the files that every stage reads.
-#   $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT,EXTRA_INPUTS)
+# the level's settings and the files that every stage reads. STAGE_ENV holds
+# settings of this stage alone.
+#   $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT,EXTRA_INPUTS,STAGE_ENV)
 define layout_stage
 $(BUILD)/$(1)/$(2)/$(1).odb $(BUILD)/$(1)/$(2)/$(1).def &: $(BUILD)/$(1)/$(2)/inputs.sha256
 	@echo "layout $(1) $(2)"
-	@$$(call logged,$$(@D)/$(2).log,$$(LAYOUT_ENV_$(1)) STAGE=$(2) STAGE_IN=$(4) STAGE_OUT=$$(@D) \
+	@$$(call logged,$$(@D)/$(2).log,$$(LAYOUT_ENV_$(1))$(if $(6), $(6)) STAGE=$(2) STAGE_IN=$(4) STAGE_OUT=$$(@D) \
 	    $$(RUN_LAYOUT) $(3))
 
 $(BUILD)/$(1)/$(2)/inputs.sha256: $(4) $(3) $(5) $$(LAYOUT_INPUTS_$(1)) FORCE
-	$$(call stamp,$(4) $(3) $(5) $$(LAYOUT_INPUTS_$(1)),$$(LAYOUT_ENV_$(1)))
+	$$(call stamp,$(4) $(3) $(5) $$(LAYOUT_INPUTS_$(1)),$$(LAYOUT_ENV_$(1))$(if $(6), $(6)))
 endef
 
 # ------------------------------------------------------------------------------
@@ -139,13 +140,13 @@ test-bench:
 # Sign-off of every level
 # ------------------------------------------------------------------------------
 # Builds each level to GDS and runs the sign-off command and the project's own
-# checks. The cluster has no routing stage yet, so its run fails on the
-# missing database and GDS, which is the next work; the target never skips it.
+# checks. The cluster's final DEF and GDS are built first, and its committed
+# supply sources must match the grid's bumps.
 .PHONY: signoff
 signoff: tile-views
 	$(MAKE) signoff-tile
-	$(MAKE) place-cluster groute-cluster equiv-tile equiv-cluster
-	$(MAKE) check-reset-x check-scan-tile check-scan-cluster
+	$(MAKE) place-cluster groute-cluster route-cluster gds-cluster equiv-tile equiv-cluster
+	$(MAKE) check-sources-cluster check-reset-x check-scan-tile check-scan-cluster
 	signoff run signoff/mxu_cluster.toml --out $(BUILD)/signoff/mxu_cluster.run
 
 help:
@@ -165,6 +166,11 @@ help:
 	@echo "make synth-cluster   top netlist, tiles as black boxes  $(BUILD)/mxu_cluster/synth/"
 	@echo "make place-cluster   floorplan, grid, taps, scan, placement and its report"
 	@echo "make groute-cluster  trial global route of the placement and its overflow"
+	@echo "make cts-cluster     clock trees, tile clock pins, repair at both corners and its report"
+	@echo "make route-cluster   global and detailed routes and row fill  $(BUILD)/mxu_cluster/final/"
+	@echo "make gds-cluster     cluster GDS with the tiles'  $(BUILD)/mxu_cluster/final/mxu_cluster.gds"
+	@echo "make report-cluster  timing and size of every stage from placement on"
+	@echo "make sources-cluster / check-sources-cluster   write or check the sign-off supply sources"
 	@echo "make early-cluster   sign-off checks of constraints and taps on the placement"
 	@echo "make picture-cluster layout picture           $(BUILD)/mxu_cluster/place/mxu_cluster.png"
 	@echo "make equiv-tile      placed tile netlist proved equal to the RTL"

@@ -2,7 +2,9 @@
 # mxu_cluster.toml  -  cluster top-level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/mxu_cluster.limits.toml"
+# The grid's bump feed points, the drop analysis's supply sources, are a
+# generated file of their own.
+include = ["signoff/mxu_cluster.limits.toml", "signoff/mxu_cluster.sources.toml"]
 design  = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# level.mk  -  cluster level: synthesis, floorplan and placement
+# level.mk  -  cluster level: synthesis, layout and GDS
 # ==============================================================================
 
 CLUSTER_DIR       := $(BUILD)/mxu_cluster
@@ -7,9 +7,15 @@ CLUSTER_FLOW      := flow/mxu_cluster
 CLUSTER_FUNC_SDC  := constraints/mxu_cluster.func.sdc
 CLUSTER_SHIFT_SDC := constraints/mxu_cluster.shift.sdc
 
-# The tiles come in as the views that the tile level writes.
-CLUSTER_TILE_LEF ?= $(TILE_DIR)/views/mxu_tile.lef
-CLUSTER_TILE_LIB ?= $(TILE_DIR)/views/mxu_tile.SS.lib
+# The tiles come in as the views and the GDS that the tile level writes.
+CLUSTER_TILE_LEF      ?= $(TILE_DIR)/views/mxu_tile.lef
+CLUSTER_TILE_LIB      ?= $(TILE_DIR)/views/mxu_tile.SS.lib
+CLUSTER_TILE_LIB_FAST ?= $(TILE_DIR)/views/mxu_tile.FF.lib
+CLUSTER_TILE_GDS      ?= $(TILE_DIR)/final/mxu_tile.gds
+
+# Mean clock latency of the tile's registers at SS in ps, as the tile's
+# sign-off run reports it. The clock tree aims the tile pins at it.
+CLUSTER_TILE_CLOCK_LATENCY := 302
 
 # ------------------------------------------------------------------------------
 # Cells
@@ -50,13 +56,25 @@ $(CLUSTER_DIR)/synth/inputs.sha256: $(CLUSTER_SYNTH_INPUTS) FORCE
 # ------------------------------------------------------------------------------
 # Taps come before the grid, so that the grid's connections reach them, and
 # stitching follows global placement, so that the chains go by location.
+# Every stage loads the slow and the fast corner, with the tile's view of
+# each, so that repairs hold setup at SS and hold at both. The hold margin
+# leaves room for flat timing, which reads hold inside the tiles a few
+# picoseconds worse than their views do.
 LAYOUT_ENV_mxu_cluster := DESIGN=mxu_cluster PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     LIB_FILES="$(call kit_libs,SS,$(CLUSTER_PLACE_FLAVORS)) $(CLUSTER_TILE_LIB)" \
+    LIB_FILES_FAST="$(call kit_libs,FF,$(CLUSTER_PLACE_FLAVORS)) $(CLUSTER_TILE_LIB_FAST)" \
     LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_TILE_LEF)" \
     SDC_FUNC=$(CLUSTER_FUNC_SDC) DONT_USE="$(CLUSTER_BARRED)" \
-    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60
+    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 \
+    HOLD_MARGIN=10 ROUTE_THREADS=$(ROUTE_THREADS) TILE_CLOCK_LATENCY=$(CLUSTER_TILE_CLOCK_LATENCY)
 LAYOUT_INPUTS_mxu_cluster := $(CLUSTER_FLOW)/load.tcl $(LAYOUT_HOOKS) $(CLUSTER_FUNC_SDC) $(SDC_HELPER) \
-    $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_LEF)
+    $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_LIB_FAST) $(CLUSTER_TILE_LEF)
+
+# A trial may take a global route with overflow on to detailed routing, and
+# bound that in seconds: make route-cluster CLUSTER_ROUTE_ALLOW_CONGESTION=1
+# CLUSTER_ROUTE_TIME_LIMIT=3600. Neither result can sign off.
+CLUSTER_ROUTE_ALLOW_CONGESTION ?= 0
+CLUSTER_ROUTE_TIME_LIMIT       ?=
 
 $(eval $(call layout_stage,mxu_cluster,floorplan,$(CLUSTER_FLOW)/floorplan.tcl,$(CLUSTER_DIR)/synth/mxu_cluster.v))
 $(eval $(call layout_stage,mxu_cluster,taps,$(CLUSTER_FLOW)/taps.tcl,$(CLUSTER_DIR)/floorplan/mxu_cluster.odb))
@@ -67,25 +85,86 @@ $(eval $(call layout_stage,mxu_cluster,stitch,$(CLUSTER_FLOW)/scan_stitch.tcl,$(
 $(eval $(call layout_stage,mxu_cluster,repair,$(CLUSTER_FLOW)/repair.tcl,$(CLUSTER_DIR)/stitch/mxu_cluster.odb))
 $(eval $(call layout_stage,mxu_cluster,place,$(CLUSTER_FLOW)/detail_place.tcl,$(CLUSTER_DIR)/repair/mxu_cluster.odb))
 
-# Trial global route of the placement, until the clock tree stage exists
-$(eval $(call layout_stage,mxu_cluster,groute,$(CLUSTER_FLOW)/global_route.tcl,$(CLUSTER_DIR)/place/mxu_cluster.odb))
+$(eval $(call layout_stage,mxu_cluster,cts,$(CLUSTER_FLOW)/clock_tree.tcl,$(CLUSTER_DIR)/place/mxu_cluster.odb))
+$(eval $(call layout_stage,mxu_cluster,route_global,$(CLUSTER_FLOW)/route_global.tcl,$(CLUSTER_DIR)/cts/mxu_cluster.odb,\
+    $(CLUSTER_FLOW)/route_layers.tcl,ROUTE_ALLOW_CONGESTION=$(CLUSTER_ROUTE_ALLOW_CONGESTION)))
+$(eval $(call layout_stage,mxu_cluster,route,$(CLUSTER_FLOW)/detail_route.tcl,$(CLUSTER_DIR)/route_global/mxu_cluster.odb,,\
+    $(if $(CLUSTER_ROUTE_TIME_LIMIT),ROUTE_TIME_LIMIT=$(CLUSTER_ROUTE_TIME_LIMIT))))
+$(eval $(call layout_stage,mxu_cluster,final,$(CLUSTER_FLOW)/fill.tcl,$(CLUSTER_DIR)/route/mxu_cluster.odb))
 
-# Placed timing, broadcast hops and size at the slow corner
+# Trial global route of the placement alone, before the clock tree, which
+# shows the overflow that the floorplan leaves
+$(eval $(call layout_stage,mxu_cluster,groute,$(CLUSTER_FLOW)/global_route.tcl,$(CLUSTER_DIR)/place/mxu_cluster.odb,\
+    $(CLUSTER_FLOW)/route_layers.tcl))
+
 CLUSTER_PLACED := $(CLUSTER_DIR)/place/mxu_cluster.odb
+CLUSTER_FINAL  := $(CLUSTER_DIR)/final/mxu_cluster.odb
 
-$(CLUSTER_DIR)/place/summary.txt: $(CLUSTER_DIR)/place/report.sha256
-	@echo "timing mxu_cluster place"
-	@$(call logged,$(@D)/timing.log,$(LAYOUT_ENV_mxu_cluster) STAGE=place STAGE_IN=$(CLUSTER_PLACED) \
-	    STAGE_OUT=$(@D) $(RUN_LAYOUT) $(CLUSTER_FLOW)/timing.tcl)
-	@cat $@ $(@D)/broadcast_hops.txt
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+# Timing at both corners, clock latency, broadcast hops, size and threshold
+# voltages of a stage's database, in STAGE/summary.txt.
+CLUSTER_REPORTED := place cts route_global final
 
-$(CLUSTER_DIR)/place/report.sha256: $(CLUSTER_PLACED) $(CLUSTER_FLOW)/timing.tcl $(LAYOUT_INPUTS_mxu_cluster) FORCE
-	$(call stamp,$(CLUSTER_PLACED) $(CLUSTER_FLOW)/timing.tcl $(LAYOUT_INPUTS_mxu_cluster),$(LAYOUT_ENV_mxu_cluster))
+define cluster_report
+$(CLUSTER_DIR)/$(1)/summary.txt: $(CLUSTER_DIR)/$(1)/report.sha256
+	@echo "timing mxu_cluster $(1)"
+	@$$(call logged,$$(@D)/timing.log,$$(LAYOUT_ENV_mxu_cluster) STAGE=$(1) STAGE_IN=$(CLUSTER_DIR)/$(1)/mxu_cluster.odb \
+	    STAGE_OUT=$$(@D) $$(RUN_LAYOUT) $(CLUSTER_FLOW)/timing.tcl)
+	@cat $$@ $$(@D)/broadcast_hops.txt
+
+$(CLUSTER_DIR)/$(1)/report.sha256: $(CLUSTER_DIR)/$(1)/mxu_cluster.odb $(CLUSTER_FLOW)/timing.tcl $$(LAYOUT_INPUTS_mxu_cluster) FORCE
+	$$(call stamp,$(CLUSTER_DIR)/$(1)/mxu_cluster.odb $(CLUSTER_FLOW)/timing.tcl $$(LAYOUT_INPUTS_mxu_cluster),$$(LAYOUT_ENV_mxu_cluster))
+endef
+$(foreach stage,$(CLUSTER_REPORTED),$(eval $(call cluster_report,$(stage))))
+
+# Overflow from the last line of the router's resource table
+$(CLUSTER_DIR)/groute/overflow.txt: $(CLUSTER_DIR)/groute/mxu_cluster.odb
+	@$(call ROUTE_OVERFLOW,$(CLUSTER_DIR)/groute/groute.log) > $@
+
+$(CLUSTER_DIR)/route_global/overflow.txt: $(CLUSTER_DIR)/route_global/mxu_cluster.odb
+	@$(call ROUTE_OVERFLOW,$(CLUSTER_DIR)/route_global/route_global.log) > $@
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The tile's merge serves here too: kit cells come as instances of the kit's
+# layouts and each tile as an instance of the tile's own GDS.
+CLUSTER_MERGE := $(TILE_MERGE)
+
+$(CLUSTER_DIR)/final/mxu_cluster.gds: $(CLUSTER_DIR)/final/gds.sha256
+	@echo "gds mxu_cluster"
+	@$(call logged,$(@D)/gds.log,$(GDS_PYTHON) $(CLUSTER_MERGE) $(CLUSTER_DIR)/final/mxu_cluster.def $@ mxu_cluster \
+	    $(GDS_TECH) $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_TILE_LEF) -- $(CELL_GDS) $(CLUSTER_TILE_GDS))
+
+$(CLUSTER_DIR)/final/gds.sha256: $(CLUSTER_DIR)/final/mxu_cluster.def $(CLUSTER_MERGE) $(CLUSTER_TILE_GDS) FORCE
+	$(call stamp,$(CLUSTER_DIR)/final/mxu_cluster.def $(CLUSTER_MERGE) $(GDS_TECH) $(CELL_GDS) $(CLUSTER_TILE_GDS),$(GDS_PYTHON))
+
+# ------------------------------------------------------------------------------
+# Bump feed points for the drop analysis
+# ------------------------------------------------------------------------------
+# The sign-off configuration includes the grid's bumps as supply sources from a
+# committed file. It is written from the grid stage's list, and the check
+# fails while the committed file differs from what the list gives.
+CLUSTER_BUMPS      := $(CLUSTER_DIR)/grid/bumps.csv
+CLUSTER_SOURCES    := signoff/mxu_cluster.sources.toml
+SOURCES_GENERATOR  := scripts/bump_sources.py
+
+$(CLUSTER_DIR)/grid/bumps.csv: $(CLUSTER_DIR)/grid/mxu_cluster.odb
+
+.PHONY: sources-cluster check-sources-cluster
+sources-cluster: $(CLUSTER_BUMPS)
+	python3 $(SOURCES_GENERATOR) $(CLUSTER_BUMPS) -o $(CLUSTER_SOURCES)
+
+check-sources-cluster: $(CLUSTER_BUMPS)
+	python3 $(SOURCES_GENERATOR) $(CLUSTER_BUMPS) --check $(CLUSTER_SOURCES)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth-cluster floorplan-cluster place-cluster groute-cluster early-cluster picture-cluster
+.PHONY: synth-cluster floorplan-cluster place-cluster groute-cluster cts-cluster route-cluster gds-cluster \
+        report-cluster early-cluster picture-cluster
 
 synth-cluster: $(CLUSTER_DIR)/synth/mxu_cluster.v
 
@@ -96,10 +175,15 @@ place-cluster: $(CLUSTER_DIR)/place/summary.txt
 groute-cluster: $(CLUSTER_DIR)/groute/overflow.txt
 	@cat $(CLUSTER_DIR)/groute/summary.txt $<
 
-# Overflow from the last line of the router's resource table
-$(CLUSTER_DIR)/groute/overflow.txt: $(CLUSTER_DIR)/groute/mxu_cluster.odb
-	@grep -h '^Total ' $(CLUSTER_DIR)/groute/groute.log | tail -n 1 | \
-	    awk '{ printf "%-30s %d tracks\n", "overflow", $$NF }' > $@
+cts-cluster: $(CLUSTER_DIR)/cts/summary.txt
+
+route-cluster: $(CLUSTER_DIR)/route_global/summary.txt $(CLUSTER_DIR)/route_global/overflow.txt \
+               $(CLUSTER_DIR)/final/summary.txt
+	@cat $(CLUSTER_DIR)/route_global/overflow.txt
+
+gds-cluster: $(CLUSTER_DIR)/final/mxu_cluster.gds
+
+report-cluster: $(foreach stage,$(CLUSTER_REPORTED),$(CLUSTER_DIR)/$(stage)/summary.txt)
 
 early-cluster: $(CLUSTER_DIR)/place/mxu_cluster.def
 	signoff run signoff/mxu_cluster.toml --early $< --out $(CLUSTER_DIR)/early

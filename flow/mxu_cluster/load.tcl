@@ -11,8 +11,15 @@ file mkdir $output
 # ------------------------------------------------------------------------------
 # Libraries and design
 # ------------------------------------------------------------------------------
-# Timing is at the slow corner: the tiles come in as their slow views.
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+# Stages time the slow and the fast corner together, with the tiles' own view
+# of each corner.
+if {[info exists ::env(LIB_FILES_FAST)] && $::env(LIB_FILES_FAST) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES)      { read_liberty -corner slow $lib }
+    foreach lib $::env(LIB_FILES_FAST) { read_liberty -corner fast $lib }
+} else {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+}
 
 if {[string match *.odb $::env(STAGE_IN)]} {
     read_db $::env(STAGE_IN)
@@ -22,7 +29,6 @@ if {[string match *.odb $::env(STAGE_IN)]} {
     link_design $::env(DESIGN)
 }
 
-read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
@@ -31,6 +37,20 @@ set_dont_use $::env(DONT_USE)
 # block. With that figure the repairs space buffers too closely, and every
 # buffer on a bus that crosses a tile on M7 pulls the bus into the spine.
 set_wire_rc -signal -layers {M4 M5 M6 M7}
+
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5 at
+# about 19.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# Once the tree stands, which the database records, the port budgets count
+# from the registers' mean clock arrival, found on estimated wires.
+set ::clock_tree_built [expr {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"}]
+if {$::clock_tree_built} { estimate_parasitics -placement }
+read_sdc $::env(SDC_FUNC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -1,22 +1,68 @@
 # ==============================================================================
-# timing.tcl  -  placed timing, broadcast distances and size at the slow corner
+# timing.tcl  -  timing, clocks, broadcast distances and size of a stage
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-estimate_parasitics -placement
+
+# Placed stages are timed on estimated wires, global routes on their guides
+# and detailed routes on extracted parasitics.
+switch -- $stage {
+    route_global { estimate_parasitics -global_routing }
+    route        -
+    final        { layout_extract $platform/rcx_patterns.rules }
+    default      { estimate_parasitics -placement }
+}
 
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
     -digits 1 > $output/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $output/hold_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $output/hold_paths.txt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 >> $output/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/limits.txt
+set file [open $output/limits.txt]
+set limit_violations [regexp -all {\(VIOLATED\)} [read $file]]
+close $file
 report_tns -digits 1 > $output/tns.txt
 layout_failing_paths $output/failing_paths.tsv
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+# Once the tree stands: latency and skew of each clock over the top's own
+# register clock pins at each corner, and the core clock's arrival at the six
+# tile pins, behind which each tile's view adds its own insertion delay.
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[scan [string range $text [string first "(clk ^) r " $text]+10 end] %f:%f early late] != 2} {
+        error "timing: no arrival of clk at $pin"
+    }
+    list $early $late
+}
+
+set clock_figures {}
+if {$::clock_tree_built} {
+    foreach corner {slow fast} {
+        foreach clock {clk apb_clk} {
+            report_clock_latency -clock $clock -scenes $corner -digits 1 > $output/latency_${clock}_$corner.txt
+            set file [open $output/latency_${clock}_$corner.txt]
+            set text [read $file]
+            close $file
+            if {![regexp -line {^\s*([-\d.]+)\s+([-\d.]+) latency$} $text -> early late]} {
+                error "timing: no latency in $output/latency_${clock}_$corner.txt"
+            }
+            dict set clock_figures $corner $clock [list $early $late [expr {$late - $early}]]
+        }
+        set tiles {}
+        foreach index {0 1 2 3 4 5} { lappend tiles {*}[arrival u_tile$index/clk $corner] }
+        dict set clock_figures $corner tiles [list [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+    }
+    report_clock_skew -digits 1 > $output/skew.txt
+}
 
 # ------------------------------------------------------------------------------
 # Broadcast hops
@@ -97,6 +143,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match FILLER* $name]} continue
     set all_area [expr {$all_area + $area}]
     if {[$master isBlock] || [string match TAPCELL* $name]} continue
     incr cells
@@ -119,6 +166,42 @@ foreach a $points b [concat [lrange $points 1 end] [lrange $points 0 0]] {
 set outline [expr {abs($outline) / $dbu / $dbu}]
 set macro_area [expr {$all_area - $cell_area}]
 
+# ------------------------------------------------------------------------------
+# Placement, supplies and routes
+# ------------------------------------------------------------------------------
+set unplaced    0
+set unconnected 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} { incr unplaced }
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { incr unconnected }
+    }
+}
+
+# A routed stage is checked again by the router, fill included.
+set routed [expr {$stage in {route final}}]
+if {$routed} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    layout_route_check $output/violations.txt
+    set file [open $output/violations.txt]
+    set router_violations [regexp -all {violation type} [read $file]]
+    close $file
+}
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+proc slack {corner side} {
+    set scene [sta::find_scene $corner]
+    list [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+}
+
 set summary [open $output/summary.txt w]
 puts $summary [format "%-30s %.1f um2" "outline area" $outline]
 puts $summary [format "%-30s %d" cells $cells]
@@ -130,8 +213,26 @@ foreach flavor {R L SL} {
     puts $summary [format "%-30s %d (%.1f %%)" "flavor $flavor" $flavors($flavor) \
                        [expr {100.0 * $flavors($flavor) / $cells}]]
 }
-puts $summary [format "%-30s %.1f ps" "setup WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "%-30s %.1f ps" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+foreach {corner side label} {slow max "setup SS" slow min "hold SS" fast min "hold FF"} {
+    lassign [slack $corner $side] worst total
+    puts $summary [format "%-30s %.1f ps" "$label WNS" $worst]
+    puts $summary [format "%-30s %.1f ps" "$label TNS" $total]
+}
+puts $summary [format "%-30s %d" "slew, load, fanout misses" $limit_violations]
+puts $summary [format "%-30s %d" "unplaced instances" $unplaced]
+puts $summary [format "%-30s %d" "unconnected supply pins" $unconnected]
+if {$routed} {
+    puts $summary [format "%-30s %d" "unrouted nets" $unrouted]
+    puts $summary [format "%-30s %d" "router violations" $router_violations]
+}
+foreach {corner label} [expr {$::clock_tree_built ? {slow SS fast FF} : {}}] {
+    foreach {clock name} {clk "core clock" apb_clk "APB clock"} {
+        lassign [dict get $clock_figures $corner $clock] early late spread
+        puts $summary [format "%-30s %.1f to %.1f ps, spread %.1f ps" "$name latency $label" $early $late $spread]
+    }
+    lassign [dict get $clock_figures $corner tiles] early late
+    puts $summary [format "%-30s %.1f to %.1f ps" "core clock at tile pins $label" $early $late]
+}
 close $summary
 puts [read [open $output/summary.txt]]
 puts [read [open $output/broadcast_hops.txt]]
