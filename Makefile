@@ -148,6 +148,7 @@ signoff: tile-views
 	$(MAKE) place-cluster groute-cluster route-cluster gds-cluster equiv-tile equiv-cluster
 	$(MAKE) check-sources-cluster check-reset-x check-scan-tile check-scan-cluster
 	signoff run signoff/mxu_cluster.toml --out $(BUILD)/signoff/mxu_cluster.run
+	$(MAKE) check-flat-timing check-power-ratio check-ir-sum
 
 help:
 	@echo "make test            model tests and a short testbench run"
@@ -177,3 +178,7 @@ help:
 	@echo "make equiv-cluster   placed top netlist proved equal to the RTL"
 	@echo "make check-reset-x   no unknown control output after both resets"
 	@echo "make check-scan-tile / check-scan-cluster   shift through every scan chain"
+	@echo "make check-flat-timing   cluster and tiles timed flat, both modes, setup SS and hold FF"
+	@echo "make check-power-ratio   idle and masked standard-cell power against full load at SS"
+	@echo "make check-ir-sum        tile and cluster drop per rail at 1.25 times full load"
+	@echo "make trial-flat-timing / trial-power-ratio   the same on the placed cluster, as a trial"

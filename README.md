@@ -56,8 +56,17 @@ other targets: synthesis, layout stages, views and pictures of each level
 (`place-tile`, `route-tile`, `tile-views`, `place-cluster`,
 `groute-cluster`, ...), equivalence (`equiv-tile`, `equiv-cluster`) and the
 project's own checks (`check-reset-x`, `check-scan-tile`,
-`check-scan-cluster`). Every stage keeps its database in `build/LEVEL/STAGE/`
+`check-scan-cluster`, `check-flat-timing`, `check-power-ratio`,
+`check-ir-sum`). Every stage keeps its database in `build/LEVEL/STAGE/`
 and runs again only when the content of its inputs changes.
+`trial-flat-timing` and `trial-power-ratio` run the same checks on the placed
+cluster, with its wires estimated and its clocks ideal, and label their
+results as a trial.
+
+The constraints of neither level limit the slew on clock paths (no
+`set_max_transition -clock_path`, and no `max_slew_ns` among the limits), so
+clock-pin slew is held by sign-off's own clock check and the libraries' limits
+alone, and the project has no clock slew check of its own.
 
 The project needs the installed `signoff` command, which is its sign-off,
 together with OpenROAD, KLayout, Verilator and Python 3 with pytest. The
