@@ -30,6 +30,11 @@ proc layout_clock_tree_bounded {max_slew max_skew} {
     clock_tree_synthesis -max_slew $max_slew -max_skew $max_skew
 }
 
+# Keeps nets on a range of layers through global and detailed routing
+proc layout_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
