@@ -44,6 +44,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
+# The slave starts an access on apb_psel in its idle state and raises
+# apb_pready two or more cycles later, when the master already holds
+# apb_penable, so apb_penable feeds only the check on that.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "an access starts on apb_psel and ends at least two cycles later, inside the access phase"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

@@ -27,6 +27,11 @@ CLUSTER_SYNTH_FLAVORS := RVT LVT
 CLUSTER_PLACE_FLAVORS := RVT LVT SLVT
 CLUSTER_BARRED        := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* ICGx*DC*
 
+# Layout frees the kit's delay cells (HB*), so that hold repair pads the
+# ports and the tile interface with a few cells rather than chains of buffers.
+CLUSTER_LAYOUT_BARRED := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                         N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* ICGx*DC*
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -64,7 +69,7 @@ LAYOUT_ENV_mxu_cluster := DESIGN=mxu_cluster PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT
     LIB_FILES="$(call kit_libs,SS,$(CLUSTER_PLACE_FLAVORS)) $(CLUSTER_TILE_LIB)" \
     LIB_FILES_FAST="$(call kit_libs,FF,$(CLUSTER_PLACE_FLAVORS)) $(CLUSTER_TILE_LIB_FAST)" \
     LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_TILE_LEF)" \
-    SDC_FUNC=$(CLUSTER_FUNC_SDC) DONT_USE="$(CLUSTER_BARRED)" \
+    SDC_FUNC=$(CLUSTER_FUNC_SDC) DONT_USE="$(CLUSTER_LAYOUT_BARRED)" \
     SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.60 \
     HOLD_MARGIN=10 ROUTE_THREADS=$(ROUTE_THREADS) TILE_CLOCK_LATENCY=$(CLUSTER_TILE_CLOCK_LATENCY)
 LAYOUT_INPUTS_mxu_cluster := $(CLUSTER_FLOW)/load.tcl $(LAYOUT_HOOKS) $(CLUSTER_FUNC_SDC) $(SDC_HELPER) \

@@ -7,6 +7,18 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_layers.tcl
 
 # ------------------------------------------------------------------------------
+# Clock nets
+# ------------------------------------------------------------------------------
+# Left to itself the router takes most clock wires on M2 and M3, whose
+# resistance added about 300 ps to the tree's latency, while the tree was
+# built for M5.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+}
+layout_net_layers [get_nets $clock_nets] M5-M7
+
+# ------------------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------------------
 # A route with overflow stops the stage, since detailed routing is only worth

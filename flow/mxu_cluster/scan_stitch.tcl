@@ -160,7 +160,7 @@ proc port_net {name} {
 }
 
 # Removes the tie cell that held a scan output low in the RTL once nothing
-# else reads it.
+# else reads it, with the buffers that synthesis put behind it.
 proc drop_tie {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} return
     set driver ""
@@ -168,9 +168,17 @@ proc drop_tie {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr readers }
     }
-    if {$readers || $driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} return
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+    if {$readers || $driver eq ""} return
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    } elseif {[string match BUF* $master]} {
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        drop_tie $input
+    }
 }
 
 set last_tile [$block findInst u_tile5]
