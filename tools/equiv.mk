@@ -1,5 +1,5 @@
 # ==============================================================================
-# equiv.mk  -  equivalence of each level's placed netlist with its RTL
+# equiv.mk  -  equivalence of each level's final netlist with its RTL
 # ==============================================================================
 
 EQUIV_REFERENCE := $(SYNTH) ref
@@ -71,7 +71,7 @@ endef
 # ------------------------------------------------------------------------------
 # The memories are boxes compared at their pins. The stages that synthesis
 # keeps guide the search, which takes several times as long without them.
-EQUIV_DB_mxu_tile  := $(TILE_PLACED)
+EQUIV_DB_mxu_tile  := $(TILE_FINAL)
 EQUIV_DIR_mxu_tile := $(TILE_DIR)/equiv
 
 $(eval $(call equiv_level,mxu_tile,$(EQUIV_DB_mxu_tile),$(COMMON_RTL) $(TILE_RTL),$(MEMORIES),\
@@ -84,7 +84,7 @@ $(eval $(call equiv_level,mxu_tile,$(EQUIV_DB_mxu_tile),$(COMMON_RTL) $(TILE_RTL
 # tile without defining it, so the search can't use them and they are left out.
 # With two clocks the checker needs the control rule off, so glitches on
 # clocks and resets and the crossings between clk and apb_clk go unchecked.
-EQUIV_DB_mxu_cluster  := $(CLUSTER_PLACED)
+EQUIV_DB_mxu_cluster  := $(CLUSTER_FINAL)
 EQUIV_DIR_mxu_cluster := $(CLUSTER_DIR)/equiv
 
 $(eval $(call equiv_level,mxu_cluster,$(EQUIV_DB_mxu_cluster),$(CLUSTER_SYNTH_RTL),mxu_tile,\

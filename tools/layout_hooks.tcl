@@ -52,6 +52,14 @@ proc layout_route_time_limit {seconds} {
     list -droute_time_limit $seconds
 }
 
+# Rounds of repair on extracted parasitics, each routed in detail and
+# extracted again, with bad rounds undone
+proc layout_routed_repair {rules hold_margin route_args rounds} {
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args $route_args \
+        -design_args [list -case_ports]
+}
+
 # ------------------------------------------------------------------------------
 # Extraction and checks
 # ------------------------------------------------------------------------------
