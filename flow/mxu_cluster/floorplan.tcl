@@ -302,8 +302,12 @@ foreach index {0 1 2 3 4 5} {
         set partner [expr {$index ^ 2}]
         set meet [tcl::mathfunc::min $meet [dict get $meets $partner]]
     }
-    region branch$index [list $left $meet $right [dict get $highs $index]] \
-        [list "u_bcast.g_branch\\\[$index\\\].*" "u_wload.g_branch\\\[$index\\\].*"]
+    set patterns [list "u_bcast.g_branch\\\[$index\\\].*" "u_wload.g_branch\\\[$index\\\].*" \
+                      "tile_gate_en\\\[$index\\\]*"]
+    for {set bit [expr {8 * $index}]} {$bit < 8 * $index + 8} {incr bit} {
+        lappend patterns "tile_col_mask\\\[$bit\\\]*"
+    }
+    region branch$index [list $left $meet $right [dict get $highs $index]] $patterns
 }
 
 # Result chain. The spine between a pair of tiles and the corner already
@@ -357,9 +361,11 @@ foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL" && [string match u_outfifo.* [$inst getName]]} { $fifo_low addInst $inst }
 }
 
-# APB slave and register file over the APB pins
-set control_top [expr {[lindex $east_y 1] + $tile_height / 2}]
-region control [list $east_band_x 0 $width $control_top] {u_apb.* u_regs.*}
+# APB slave over the APB pins, and the register file at the top of the east
+# band, next to job control, which reads its settings. Between them run only
+# the held words of the APB crossing.
+region control [list $east_band_x 0 $width [expr {$tile_height / 2}]] {u_apb.*}
+region registers [list $east_band_x [lindex $east_y 1] $width $band_low] {u_regs.*}
 
 # The logic in front of a chain or FIFO register goes with it, so that two
 # result buses are ORed where the register stands and only one bus leaves.

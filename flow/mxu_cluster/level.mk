@@ -75,11 +75,10 @@ LAYOUT_ENV_mxu_cluster := DESIGN=mxu_cluster PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT
 LAYOUT_INPUTS_mxu_cluster := $(CLUSTER_FLOW)/load.tcl $(LAYOUT_HOOKS) $(CLUSTER_FUNC_SDC) $(SDC_HELPER) \
     $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_LIB_FAST) $(CLUSTER_TILE_LEF)
 
-# A trial may take a global route with overflow on to detailed routing, and
-# bound that in seconds: make route-cluster CLUSTER_ROUTE_ALLOW_CONGESTION=1
-# CLUSTER_ROUTE_TIME_LIMIT=3600. Neither result can sign off.
-CLUSTER_ROUTE_ALLOW_CONGESTION ?= 0
-CLUSTER_ROUTE_TIME_LIMIT       ?=
+# Rounds of timing repair on the routed cluster, and a bound in seconds on
+# its detailed route for a trial (make route-cluster CLUSTER_ROUTE_TIME_LIMIT=900)
+CLUSTER_ECO_ROUNDS       ?= 5
+CLUSTER_ROUTE_TIME_LIMIT ?=
 
 $(eval $(call layout_stage,mxu_cluster,floorplan,$(CLUSTER_FLOW)/floorplan.tcl,$(CLUSTER_DIR)/synth/mxu_cluster.v))
 $(eval $(call layout_stage,mxu_cluster,taps,$(CLUSTER_FLOW)/taps.tcl,$(CLUSTER_DIR)/floorplan/mxu_cluster.odb))
@@ -92,10 +91,12 @@ $(eval $(call layout_stage,mxu_cluster,place,$(CLUSTER_FLOW)/detail_place.tcl,$(
 
 $(eval $(call layout_stage,mxu_cluster,cts,$(CLUSTER_FLOW)/clock_tree.tcl,$(CLUSTER_DIR)/place/mxu_cluster.odb))
 $(eval $(call layout_stage,mxu_cluster,route_global,$(CLUSTER_FLOW)/route_global.tcl,$(CLUSTER_DIR)/cts/mxu_cluster.odb,\
-    $(CLUSTER_FLOW)/route_layers.tcl,ROUTE_ALLOW_CONGESTION=$(CLUSTER_ROUTE_ALLOW_CONGESTION)))
+    $(CLUSTER_FLOW)/route_layers.tcl))
 $(eval $(call layout_stage,mxu_cluster,route,$(CLUSTER_FLOW)/detail_route.tcl,$(CLUSTER_DIR)/route_global/mxu_cluster.odb,,\
     $(if $(CLUSTER_ROUTE_TIME_LIMIT),ROUTE_TIME_LIMIT=$(CLUSTER_ROUTE_TIME_LIMIT))))
-$(eval $(call layout_stage,mxu_cluster,final,$(CLUSTER_FLOW)/fill.tcl,$(CLUSTER_DIR)/route/mxu_cluster.odb))
+$(eval $(call layout_stage,mxu_cluster,eco,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_DIR)/route/mxu_cluster.odb,,\
+    ECO_ROUNDS=$(CLUSTER_ECO_ROUNDS)))
+$(eval $(call layout_stage,mxu_cluster,final,$(CLUSTER_FLOW)/fill.tcl,$(CLUSTER_DIR)/eco/mxu_cluster.odb))
 
 # Trial global route of the placement alone, before the clock tree, which
 # shows the overflow that the floorplan leaves

@@ -21,10 +21,10 @@ layout_net_layers [get_nets $clock_nets] M5-M7
 # ------------------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------------------
-# A route with overflow stops the stage, since detailed routing is only worth
-# starting from a clean one. ROUTE_ALLOW_CONGESTION=1 lets a trial go on.
-set congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
-global_route -verbose -congestion_report_file $output/congestion.txt {*}[expr {$congestion ? "-allow_congestion" : ""}]
+# Overflow is reported, not fatal. The summary carries it, and CI fails on it
+# unless the pending list holds the row, since the detailed route has so far
+# closed what the global route leaves.
+global_route -verbose -allow_congestion -congestion_report_file $output/congestion.txt
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
@@ -43,29 +43,13 @@ if {$antennas} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing repair on routed wires
+# No repair here
 # ------------------------------------------------------------------------------
-# A trial skips the repair. On a route with overflow the guides detour, and
-# repair on them once took the channels from 39,000 cells to 153,000.
-if {!$congestion} {
-    global_route -start_incremental
-    layout_repair_design
-    repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
-    layout_repair_design
-    detailed_placement
-    global_connect
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
-
-# Setup must be nearly met here, within 2% of the period, or the detailed
-# route would only carry the miss forward. A trial only reports it.
-set period [get_property [get_clocks clk] period]
-set setup  [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold   [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup < -0.02 * $period && !$congestion} {
-    error [format "global route: setup misses by %.1f ps, more than 2%% of the period" [expr {-$setup}]]
-}
+# On the global routes the clock estimate reads the registers 100 to 200 ps
+# later and twice as spread as extraction does, and repair on it made setup
+# worse (run 09). Setup and hold are repaired on extracted parasitics after
+# the detailed route.
+puts [format "global route: setup %.1f ps, hold %.1f ps" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 save_stage

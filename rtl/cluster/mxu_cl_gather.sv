@@ -53,6 +53,7 @@ module mxu_cl_gather
   logic [2:0]                 token_tile_q [TOKEN_STAGES];
 
   logic [TILES-1:0]           select_q;
+  logic [TILES-1:0]           expected;
 
   logic                       chain_02_valid_q;
   logic                       chain_13_valid_q;
@@ -191,6 +192,8 @@ module mxu_cl_gather
         select_q[tile] <= flight_q[RS_LAT-1];
       end
     end
+
+    assign expected[tile] = flight_q[RS_LAT-1];
   end
 
   // ---------------------------------------------------------------------------
@@ -199,7 +202,10 @@ module mxu_cl_gather
   // Tiles 0 and 2, and tiles 1 and 3, face each other across the spine and
   // share one stage. Both tiles of a pair are requested directly or both
   // through a relay, so their beats never arrive in the same cycle, and only
-  // one 256-bit bus leaves the pair.
+  // one 256-bit bus leaves the pair. A stage loads in the cycle in which its
+  // request says that a beat arrives, rather than on the tile's rs_valid, so
+  // that no path runs from a tile's output into a clock gate or the select of
+  // 256 multiplexers.
   localparam int STAGES = 4;
   localparam int STAGE_WEST [STAGES] = '{0, 1, 4, 5};
   localparam int STAGE_EAST [STAGES] = '{2, 3, 4, 5};
@@ -214,7 +220,7 @@ module mxu_cl_gather
     logic             stage_clk;
     logic [RES_W-1:0] data_q;
 
-    assign stage_enable = rs_valid[WEST] | rs_valid[EAST] | ~gate_en | ~rst_n;
+    assign stage_enable = expected[WEST] | expected[EAST] | ~gate_en | ~rst_n;
 
     mxu_clock_gate u_cg_stage (
       .clk         (clk),
@@ -224,7 +230,7 @@ module mxu_cl_gather
     );
 
     always_ff @(posedge stage_clk) begin
-      data_q <= rs_valid[WEST] ? rs_data[WEST] : rs_data[EAST];
+      data_q <= expected[WEST] ? rs_data[WEST] : rs_data[EAST];
     end
 
     assign offer[stage] = data_q & {RES_W{select_q[WEST] | select_q[EAST]}};
@@ -341,6 +347,12 @@ module mxu_cl_gather
   for (genvar tile = 0; tile < TILES; tile++) begin : g_check
     a_data_with_select : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       select_q[tile] |-> $past(rs_valid[tile]));
+  end
+
+  // A tile returns a beat exactly when its request says so
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_check_expected
+    a_beat_when_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      rs_valid[tile] == expected[tile]);
   end
 
   // Selects of relayed tiles are one cycle later than the others

@@ -448,6 +448,28 @@ module mxu_cluster
   );
 
   // ---------------------------------------------------------------------------
+  // Tile settings
+  // ---------------------------------------------------------------------------
+  // Each tile takes its column mask and gate setting from a register beside
+  // it, so that no path from job control crosses the die in one cycle. Both
+  // are static while a job runs and reach the tiles one cycle after job
+  // control.
+  logic [TILES-1:0][MASK_W-1:0] tile_col_mask;
+  logic [TILES-1:0]             tile_gate_en;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_settings
+    always_ff @(posedge clk) begin
+      if (!rst_ctrl_n) begin
+        tile_col_mask[tile] <= '0;
+        tile_gate_en[tile]  <= 1'b1;
+      end else begin
+        tile_col_mask[tile] <= col_mask[MASK_W*tile +: MASK_W];
+        tile_gate_en[tile]  <= gate_en;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Tiles
   // ---------------------------------------------------------------------------
   // Chains 0 to 7 run through the tiles in order. Layout adds the top's own
@@ -463,8 +485,8 @@ module mxu_cluster
     .scan_in      (scan_chain[0]),
     .scan_out     (scan_chain[1]),
     .cfg_wake     (wake[0]),
-    .cfg_gate_en  (gate_en),
-    .cfg_col_mask (col_mask[MASK_W*0 +: MASK_W]),
+    .cfg_gate_en  (tile_gate_en[0]),
+    .cfg_col_mask (tile_col_mask[0]),
     .bc_valid     (bc_valid[0]),
     .bc_first     (bc_first[0]),
     .bc_overwrite (bc_overwrite[0]),
@@ -495,8 +517,8 @@ module mxu_cluster
     .scan_in      (scan_chain[1]),
     .scan_out     (scan_chain[2]),
     .cfg_wake     (wake[1]),
-    .cfg_gate_en  (gate_en),
-    .cfg_col_mask (col_mask[MASK_W*1 +: MASK_W]),
+    .cfg_gate_en  (tile_gate_en[1]),
+    .cfg_col_mask (tile_col_mask[1]),
     .bc_valid     (bc_valid[1]),
     .bc_first     (bc_first[1]),
     .bc_overwrite (bc_overwrite[1]),
@@ -527,8 +549,8 @@ module mxu_cluster
     .scan_in      (scan_chain[2]),
     .scan_out     (scan_chain[3]),
     .cfg_wake     (wake[2]),
-    .cfg_gate_en  (gate_en),
-    .cfg_col_mask (col_mask[MASK_W*2 +: MASK_W]),
+    .cfg_gate_en  (tile_gate_en[2]),
+    .cfg_col_mask (tile_col_mask[2]),
     .bc_valid     (bc_valid[2]),
     .bc_first     (bc_first[2]),
     .bc_overwrite (bc_overwrite[2]),
@@ -559,8 +581,8 @@ module mxu_cluster
     .scan_in      (scan_chain[3]),
     .scan_out     (scan_chain[4]),
     .cfg_wake     (wake[3]),
-    .cfg_gate_en  (gate_en),
-    .cfg_col_mask (col_mask[MASK_W*3 +: MASK_W]),
+    .cfg_gate_en  (tile_gate_en[3]),
+    .cfg_col_mask (tile_col_mask[3]),
     .bc_valid     (bc_valid[3]),
     .bc_first     (bc_first[3]),
     .bc_overwrite (bc_overwrite[3]),
@@ -591,8 +613,8 @@ module mxu_cluster
     .scan_in      (scan_chain[4]),
     .scan_out     (scan_chain[5]),
     .cfg_wake     (wake[4]),
-    .cfg_gate_en  (gate_en),
-    .cfg_col_mask (col_mask[MASK_W*4 +: MASK_W]),
+    .cfg_gate_en  (tile_gate_en[4]),
+    .cfg_col_mask (tile_col_mask[4]),
     .bc_valid     (bc_valid[4]),
     .bc_first     (bc_first[4]),
     .bc_overwrite (bc_overwrite[4]),
@@ -623,8 +645,8 @@ module mxu_cluster
     .scan_in      (scan_chain[5]),
     .scan_out     (scan_chain[6]),
     .cfg_wake     (wake[5]),
-    .cfg_gate_en  (gate_en),
-    .cfg_col_mask (col_mask[MASK_W*5 +: MASK_W]),
+    .cfg_gate_en  (tile_gate_en[5]),
+    .cfg_col_mask (tile_col_mask[5]),
     .bc_valid     (bc_valid[5]),
     .bc_first     (bc_first[5]),
     .bc_overwrite (bc_overwrite[5]),
