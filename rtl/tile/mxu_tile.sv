@@ -339,8 +339,16 @@ module mxu_tile #(
     .rs_data       (rs_data)
   );
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset === 1'b1)
+      checks_on <= 1'b1;
+
   // A drain read never meets a beat whose accumulator write is still due.
   // Stage 12 has been written and is kept only for forwarding.
-  assert property (@(posedge root_clk) disable iff (reset) drain_request |-> !(beat_valid || (|valid_stage[11:7])));
+  assert property (@(posedge root_clk) disable iff (reset !== 1'b0 || !checks_on) drain_request |-> !(beat_valid || (|valid_stage[11:7])));
 
 endmodule

@@ -183,8 +183,16 @@ module mxu_tile_shadow #(
     end
   end
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset === 1'b1)
+      checks_on <= 1'b1;
+
   // A swap takes a complete block, and loads never overlap
-  assert property (@(posedge clk) disable iff (reset) swap_request |-> !busy);
-  assert property (@(posedge clk) disable iff (reset) load_request |-> !busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) swap_request |-> !busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) load_request |-> !busy);
 
 endmodule

@@ -61,7 +61,15 @@ module mxu_tile_weight_queue (
   assign head_addr  = entry_addr[read_index];
   assign head_data  = entry_data[read_index];
 
+  // Checks start once a reset has reached this unit, since registers
+  // power up at random and the staged reset arrives a few edges later.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset === 1'b1)
+      checks_on <= 1'b1;
+
   // The top holds one credit per entry, so a beat never meets a full queue
-  assert property (@(posedge clk) disable iff (reset) push |-> count != (INDEX_W+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) push |-> count != (INDEX_W+1)'(DEPTH));
 
 endmodule
