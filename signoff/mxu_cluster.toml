@@ -53,6 +53,35 @@ names  = ["apb_penable"]
 reason = "an access starts on apb_psel and ends at least two cycles later, inside the access phase"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+# The APB port and the core meet in a four-phase handshake: a request level
+# from apb_clk and an acknowledge level from clk, each through a two-flop
+# synchronizer, beside the core's ready and its echo back to the core.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req_q", "u_apb.u_sync_core_ready.sync_q", "u_regs.ack_q", "u_reset.ready_q"]
+reason = "request, acknowledge, core ready and its echo of the APB handshake, levels that change once per access"
+
+# The access's address, write flag and data are held in apb_clk registers
+# from the request until the acknowledge, and the core loads them when its
+# synchronized request rises.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
+to     = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q"]
+reason = "held while the request is high; loaded on the synchronized request"
+
+# The read data and error are held in clk registers from the acknowledge
+# until the request falls, and the APB side loads them when its
+# synchronized acknowledge rises.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_q", "u_regs.error_q"]
+to     = ["u_apb.prdata_q", "u_apb.pslverr_q"]
+reason = "held while the acknowledge is high; loaded on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 # Full load is taken over the vector phase alone, so the drain that follows a

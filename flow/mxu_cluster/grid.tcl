@@ -109,7 +109,9 @@ check_power_grid -net VSS
 # Bump feed points
 # ------------------------------------------------------------------------------
 # Each bump feeds its net at the middle of every M9 strap of that net under its
-# pad. The list is what the drop analysis takes as its sources.
+# pad. Straps beside the notch stop short of it, and a bump above their end
+# feeds only the straps that reach it. The list is what the drop analysis
+# takes as its sources.
 set m9     [[ord::get_db_tech] findLayer M9]
 set report [open $output/bumps.csv w]
 puts $report "bump,net,layer,x_um,y_um"
@@ -122,6 +124,7 @@ foreach bump $bumps {
             if {[$box isVia] || [$box getTechLayer] ne $m9} continue
             set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             if {abs($centre - $x) > $bump_pad / 2} continue
+            if {$y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)} continue
             puts $report [format "%d,%s,M9,%.3f,%.3f" $index $net $centre $y]
             incr points
         }

@@ -194,9 +194,9 @@ report-cluster: $(foreach stage,$(CLUSTER_REPORTED),$(CLUSTER_DIR)/$(stage)/summ
 early-cluster: $(CLUSTER_DIR)/place/mxu_cluster.def
 	signoff run signoff/mxu_cluster.toml --early $< --out $(CLUSTER_DIR)/early
 
-picture-cluster: $(CLUSTER_DIR)/place/mxu_cluster.png
+picture-cluster: $(CLUSTER_DIR)/place/mxu_cluster.png $(CLUSTER_DIR)/final/mxu_cluster.png
 
-$(CLUSTER_DIR)/place/mxu_cluster.png: $(CLUSTER_DIR)/place/mxu_cluster.def $(CLUSTER_FLOW)/picture.tcl
+$(CLUSTER_DIR)/%/mxu_cluster.png: $(CLUSTER_DIR)/%/mxu_cluster.def $(CLUSTER_FLOW)/picture.tcl
 	@$(call logged,$(@D)/picture.log,LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_TILE_LEF)" STAGE_IN=$< \
 	    PICTURE_OUT=$(abspath $@) PICTURE_WIDTH=3000 $(RUN_VIEWER) $(CLUSTER_FLOW)/picture.tcl)
 	@echo "picture: $@"
