@@ -605,7 +605,9 @@ must capture a beat, and no port drives a gate enable directly.
 
 Job control copies ``CTRL.GATE_EN`` in every cycle in which no job is busy and
 holds the copy through a job, so the gates and ``cfg_gate_en`` see a static
-value while a job runs. The weight router moves a beat to a tile's branch
+value while a job runs. Each tile takes ``cfg_gate_en`` and ``cfg_col_mask``
+from a register of its own beside it, one cycle after job control, so that no
+path from job control crosses the die in one cycle. The weight router moves a beat to a tile's branch
 register only while that tile's ``cfg_wake`` is high and it has a credit, so a
 beat for a sleeping tile raises the wake and waits one cycle.
 
@@ -1312,3 +1314,16 @@ DRC and LVS. The project's own scripts cover the rest, as listed below.
    * - Model tests
      - The reference model's three sets, the worked case of section 2.3 and
        the job order
+
+15. RTL freeze
+==============
+
+The RTL of both levels is frozen from commit ``cd64cd3`` on, after the first
+complete layout and sign-off pass of both levels (run 09), with line and
+branch coverage of the cluster's bench at 99.7% and 98.8%. A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit.
+
+The die outline that the tiles at 64% utilization and the 12 um channels give
+is an L of 125,210.5 um2: a bounding box of 347.976 by 479.79 um with the
+router's notch above x = 173.988 um and y = 239.86 um.
