@@ -183,13 +183,29 @@ module mxu_tile_shadow #(
     end
   end
 
-  // Checks start once a reset has reached this unit, since registers
-  // power up at random and the staged reset arrives a few edges later.
-  logic checks_on = 1'b0;
+  // Checks start after the first reset that is seen to rise and last four
+  // cycles. Registers power up at random or at all ones, and the staged
+  // reset may rise and fall once before the real one arrives, so a flag
+  // alone would start them on a stale pipeline. The marks are words that no
+  // start state is likely to hold.
+  logic [1:0] reset_cycles_q;
+  logic [7:0] low_mark_q;
+  logic [7:0] checks_mark_q;
+  logic       checks_on;
 
-  always_ff @(posedge clk)
-    if (reset === 1'b1)
-      checks_on <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (reset !== 1'b1) begin
+      reset_cycles_q <= '0;
+      low_mark_q     <= 8'h5a;
+    end else if (reset_cycles_q != 2'd3) begin
+      reset_cycles_q <= reset_cycles_q + 2'd1;
+    end
+    if (reset === 1'b1 && reset_cycles_q == 2'd2 && low_mark_q == 8'h5a) begin
+      checks_mark_q <= 8'ha5;
+    end
+  end
+
+  assign checks_on = checks_mark_q == 8'ha5;
 
   // A swap takes a complete block, and loads never overlap
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) swap_request |-> !busy);
