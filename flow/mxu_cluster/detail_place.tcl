@@ -11,8 +11,9 @@ improve_placement
 # router will start from, and slew, load and fanout are checked again after.
 estimate_parasitics -placement
 repair_timing -setup
-repair_design -case_ports
+layout_repair_design
 detailed_placement
+global_connect
 check_placement -verbose
 
 save_stage
