@@ -147,7 +147,7 @@ signoff: tile-views
 	$(MAKE) signoff-tile
 	$(MAKE) place-cluster groute-cluster route-cluster gds-cluster equiv-tile equiv-cluster
 	$(MAKE) check-sources-cluster check-reset-x check-scan-tile check-scan-cluster
-	signoff run signoff/mxu_cluster.toml --out $(BUILD)/signoff/mxu_cluster.run
+	signoff run signoff/mxu_cluster.toml
 	$(MAKE) check-flat-timing check-power-ratio check-ir-sum
 
 help:

@@ -220,7 +220,7 @@ trial-power-ratio:
 # Each level's drop per rail comes from its own sign-off report at the
 # full-load workload. The two are added and scaled to 1.25 times that power.
 IR_TILE_REPORT    ?= $(BUILD)/signoff/mxu_tile/report.json
-IR_CLUSTER_REPORT ?= $(BUILD)/signoff/mxu_cluster.run/report.json
+IR_CLUSTER_REPORT ?= $(BUILD)/signoff/mxu_cluster/report.json
 
 .PHONY: check-ir-sum
 check-ir-sum:
