@@ -88,6 +88,26 @@ own check after detailed routing. Area is the standard-cell area.
      - 
      - 
      - trial on ``fb80d36``
+   * - 08
+     - cluster
+     - trial global route
+     - +0.7 / -51.9
+     - 
+     - 
+     - 3,285
+     - 
+     - 
+     - ``d791eb3``
+   * - 09
+     - cluster
+     - GDS, sign-off
+     - -397.7
+     - -130,239
+     - +0.3
+     - 6,144
+     - 0
+     - 6,537
+     - ``9f2a540``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -104,6 +124,12 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 05, the tile routed and signed off: ``05_tile_signoff.rst``
 - Run 06, the cluster's bench, mutants and coverage: ``06_function_signoff.rst``
 - Run 07, clock gates on the output FIFO entries, not taken: ``07_fifo_clock_gates_trial.rst``
+- Run 08, the cluster's global-route overflow cut by 87%: ``08_cluster_congestion.rst``
+- Run 09, the cluster's first complete pass to GDS and sign-off: ``09_cluster_first_pass.rst``
 
-The file ``signoff.csv`` is written by the sign-off command's ``--record``
-option from the run of record 05.
+The pictures are drawn by each level's ``picture.tcl`` from the placed or
+final DEF (``mxu_cluster_routed.png`` from the final of commit ``9f2a540``,
+1,500 pixels wide). The file ``signoff.csv`` is written by the sign-off
+command's ``--record``
+option, from the tile's run of record 05 and the cluster's run of record
+09.

@@ -10,12 +10,14 @@ two levels: the tile `mxu_tile`, hardened once and placed six times, and the
 top `mxu_cluster` with the splitter, compactor, broadcast, weight-load router,
 result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 
-![Routed tile, 162 by 108 um](runs/mxu_tile_routed.png)
+![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
 **Status: not signed off.** The tile is routed to GDS and gives SIGNOFF PASS
-at its own level (run 05). The cluster is placed on its L-shaped floorplan
-with setup met, but its global route still overflows, so it is not routed
-and has no sign-off run yet.
+at its own level (runs 05 and 09). The cluster has had its first complete
+pass (run 09): it is routed to GDS with no router violation, and its
+sign-off run fails on setup, static drop, the slew at two long hops and one
+DRC rule, each of which stands in `signoff/pending` with its cause. The RTL of both levels
+is frozen (Sadachbia-MXU Specification, section 15).
 
 ## Targets and results
 
@@ -24,25 +26,28 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile routed +17.7 ps (sign-off); cluster placed +1.5 ps, -79 ps after a trial global route | run 05 `685fc54`, run 04 `9a0668c` |
-| Hold at FF | slack >= 0 | tile +5.3 ps (sign-off); cluster not timed after a clock tree | run 05 |
-| Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | run 05, early runs in CI |
-| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; early constraint check passes | CI |
-| SLVT share | at most 32% of cells | tile 0%, cluster 6.5% at placement | runs 05 and 04 |
-| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | tile 0.20% at full load (sign-off); cluster not run | run 05 |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Power with three tiles masked | at most 62% of full load | not measured | |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.7 ps (sign-off); cluster -398.8 ps at SS, 2,107 endpoints (sign-off), -397.7 ps in the flow | run 05 `685fc54`; run 09 `9f2a540` |
+| Hold at FF | slack >= 0 | tile +5.3 ps (sign-off); cluster met (sign-off), +0.3 ps in the flow | runs 05 and 09 |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup -397.7 ps (the cluster's own worst path); hold +6.3 ps, inside the tiles | run 09, `9f2a540` |
+| Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | runs 05 and 09 |
+| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes | run 09 |
+| SLVT share | at most 32% of cells | tile 0%, cluster 8.7% | runs 05 and 09 |
+| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | tile 0.20% at full load; cluster 4.12% on VDD and 4.03% on VSS at full load; sum of both levels at 1.25 times full load 5.38% (VDD) and 5.30% (VSS) | runs 05 and 09 |
+| Idle standard-cell power | at most 15% of full load | 8.0% (14.5 of 181.4 mW) | run 09, `5d605b8` |
+| Power with three tiles masked | at most 62% of full load | 56.2% (102.0 of 181.4 mW) | run 09, `5d605b8` |
 | Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
-| Top channels | at most 12 um | 12.0 um widest | run 04 |
-| Throughput | 1000 vectors per kcycle | 1000 | testbench workload run, CI |
+| Top channels | at most 12 um | 12.0 um widest | runs 04 and 09 |
+| Die outline | L, router's quarter to the northeast | 125,210.5 um2; box 347.976 by 479.79 um, notch above x 173.988 um and y 239.86 um | runs 04 and 09 |
+| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 09 |
 | Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
-| Cells | tile 90,000, top 60,000 planned | tile 38,877, top 25,625 synthesized | run 01 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; cluster not run | run 05, `685fc54` |
+| Cells | tile 90,000, top 60,000 planned | tile 38,877, top 25,635 synthesized | runs 01 and 09 |
+| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 09 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; cluster not passed (setup, drop, two hop slews, one DRC rule) | runs 05 and 09, `619b9e8` and `9f2a540` |
 
-The power ratios, the cluster's IR drop and its sum with the tile's, flat
-timing across the hierarchy and the cluster's sign-off run need the routed
-cluster. Each stands in `signoff/pending` with its reason, beside the
-cluster's open global-route figures.
+The power ratios come from the testbench's workload, idle and masked runs
+simulated on the routed netlists of both levels, each over the window that
+the run prints. The IR sum adds the tile's and the cluster's drops per rail
+and scales them to 1.25 times full load.
 
 ## Building and testing
 
@@ -54,14 +59,18 @@ which runs the reference model's tests, the tests of the project's own
 checks and one run of the testbench in the simulator. `make help` lists the
 other targets: synthesis, layout stages, views and pictures of each level
 (`place-tile`, `route-tile`, `tile-views`, `place-cluster`,
-`groute-cluster`, ...), equivalence (`equiv-tile`, `equiv-cluster`) and the
+`groute-cluster`, `route-cluster`, `gds-cluster`, ...), equivalence (`equiv-tile`, `equiv-cluster`) and the
 project's own checks (`check-reset-x`, `check-scan-tile`,
 `check-scan-cluster`, `check-flat-timing`, `check-power-ratio`,
 `check-ir-sum`). Every stage keeps its database in `build/LEVEL/STAGE/`
 and runs again only when the content of its inputs changes.
 `trial-flat-timing` and `trial-power-ratio` run the same checks on the placed
 cluster, with its wires estimated and its clocks ideal, and label their
-results as a trial.
+results as a trial. `make signoff` builds both levels from a clean checkout
+to GDS and runs the sign-off command and the project's own checks on them;
+it takes about an hour and a half and runs outside CI. CI takes both levels
+through detailed routing and the cluster through its ECO stage and GDS, and
+fails on any flow figure that `signoff/pending` does not list.
 
 The constraints of neither level limit the slew on clock paths (no
 `set_max_transition -clock_path`, and no `max_slew_ns` among the limits), so
