@@ -109,3 +109,18 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_vectors_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: tiles at 64% utilization, channels of 12 um. The
+# figures count the bounding box of the L (347.976 by 479.79 um); the L itself
+# is 125,210.5 um2, with the router's quarter above x 173.988 and y 239.86 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 166956.0
+
+[[goal]]
+figure = "width_um"
+max    = 347.98
+
+[[goal]]
+figure = "height_um"
+max    = 479.8

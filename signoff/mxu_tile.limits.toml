@@ -62,3 +62,19 @@ uncertainty_ns = [0.008, 0.020]
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 3:2, 64% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 17496.0
+
+[[goal]]
+figure = "width_um"
+max    = 162.0
+
+[[goal]]
+figure = "height_um"
+max    = 108.0
