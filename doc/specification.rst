@@ -76,8 +76,9 @@ the result pins.
      - Hub register, then one branch register beside each tile, each branch
        with a clock gate of its own.
    * - Weight-load router
-     - Skid buffer, a branch register beside each tile and a credit counter
-       for each tile, so ``wgt_ready`` never waits on a long path.
+     - Skid buffer and main register with a credit counter for each tile at
+       the hub, and a branch register beside each tile, so ``wgt_ready``
+       never waits on a long path (section 5.3).
    * - Result gather
      - Result stage beside each tile, masked by the selects of its tiles, and a
        registered OR chain along the spine (tiles 0 and 2, then 1 and 3, up
@@ -510,6 +511,117 @@ zeros in its place.
 
 The latencies that a testbench sees at the ports (``T_START``, ``T_DRAIN`` and
 ``T_APB``) are given in the Sadachbia-MXU Interface, section 10.
+
+5.3 Weight-load pipeline and credits
+------------------------------------
+
+A weight beat taken at the pins enters the router's skid buffer and main
+register at the hub, under the weight pins. It moves from the main register to
+the branch register beside its tile, which drives the tile's ``wl_`` ports,
+and the tile's edge register passes it into the tile's weight queue of
+``WL_DEPTH = 4`` entries. The router holds a credit count for each tile,
+starts with ``WL_DEPTH`` credits after reset and sends a beat only against a
+credit, so a beat never meets a full queue.
+
+The cluster's first complete routed run (run 09) showed each count placed
+beside its tile, while the logic that spends a credit stood at the hub, so
+each count ran about 400 um from the hub to the branch and back in one cycle
+and setup missed by 398 ps at SS. The count, the credit check, the move out of
+the main register and the send decode are therefore all at the hub. A credit
+comes back through two registers, one beside the tile that samples
+``wl_credit`` and one at the hub that feeds the count. A credit may be spent
+in the cycle in which it stands in the hub register, so the second register
+does not lengthen the credit loop. The router's registers and their places are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Register
+     - Place
+     - Content
+   * - ``ready_q``, ``skid_valid_q``, ``skid_q``
+     - Hub
+     - Skid buffer and ``wgt_ready``
+   * - ``main_valid_q``, ``main_q``
+     - Hub
+     - Beat at the head of the router
+   * - ``hub_credit_q[t]``
+     - Hub
+     - Credits held for tile ``t``, 0 to ``WL_DEPTH``
+   * - ``hub_return_q[t]``
+     - Hub
+     - Credit returned by tile ``t``, which can be spent in this cycle
+   * - ``g_branch[t].valid_q``
+     - Branch ``t``
+     - ``wl_valid``
+   * - ``g_branch[t].mem_q``, ``addr_q``, ``data_q``
+     - Branch ``t``
+     - ``wl_mem``, ``wl_addr`` and ``wl_data``, loaded through the branch
+       clock gate in the cycle of a send
+   * - ``g_branch[t].credit_return_q``
+     - Branch ``t``
+     - ``wl_credit`` sampled beside the tile
+
+Each path from the hub to a branch is a register, the send decode of its tile
+at the hub and then wire. The beat's fields go to the branch data registers
+without logic. The send decode (head valid, memory and tile fields, the
+tile's wake and its credit) drives the branch valid register and, with the
+gate setting and the reset, the branch clock-gate enable. The returned credit
+runs from ``credit_return_q`` to ``hub_return_q`` without logic.
+
+The credit loop is counted in the table below from cycle 0, in which the hub
+sends a beat to a tile that holds no other beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - Hub
+     - Send decoded, credit taken at the end of the cycle
+   * - 1
+     - Branch register
+     - ``wl_valid`` and the beat at the tile ports
+   * - 2
+     - Tile edge register
+     - Beat pushed into the weight queue at the end of the cycle
+   * - 3
+     - Tile weight queue
+     - Beat at the head, written into its memory when no shadow read holds
+       that memory, and ``wl_credit`` registered
+   * - 4
+     - Tile ports
+     - ``wl_credit`` high, sampled beside the tile
+   * - 5
+     - Branch register
+     - Credit on its way to the hub, sampled by ``hub_return_q``
+   * - 6
+     - Hub
+     - Credit spendable by a send in this cycle
+
+A credit is therefore spent again no sooner than six cycles after it was
+taken, and one tile takes at most ``WL_DEPTH`` beats in any six consecutive
+cycles, two thirds of a beat a cycle. This is the same rate as with the
+counts beside the tiles, so the timing at the weight port is unchanged. A
+count that took the returned credit only from its own register would make
+the loop seven cycles long.
+
+The requirements and this specification ask for no weight-load rate into a
+single tile, so ``WL_DEPTH`` stays at 4. The weight port takes a beat in every
+cycle when consecutive beats alternate between two or more tiles. A block slot
+of one tile (20 beats) takes about 30 cycles. One beat a cycle into a single
+tile would need six credits, and so eight queue entries, because the queue's
+pointers wrap at a power of two.
+
+Assertions beside the counts check that a send always has a credit, that a
+returned credit never finds the count at ``WL_DEPTH``, and that the count, the
+credits on their way back and a beat in the branch register together never
+exceed ``WL_DEPTH`` for any tile.
 
 6. Clocks and modes
 ===================

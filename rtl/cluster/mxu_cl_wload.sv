@@ -32,15 +32,17 @@ module mxu_cl_wload
 );
 
   localparam int BEAT_W   = WL_DATA_W + 8 + 2 + 3;
-  localparam int CREDIT_W = 3;
+  localparam int CREDIT_W = $clog2(WL_DEPTH + 1);
 
   logic                       ready_q;
   logic                       main_valid_q;
   logic [BEAT_W-1:0]          main_q;
   logic                       skid_valid_q;
   logic [BEAT_W-1:0]          skid_q;
-  logic [CREDIT_W-1:0]        credit_q [TILES];
-  logic [TILES-1:0]           credit_return_q;
+  logic [CREDIT_W-1:0]        hub_credit_q [TILES];
+  logic [TILES-1:0]           hub_return_q;
+  logic [TILES-1:0]           branch_return;
+  logic [TILES-1:0]           branch_valid;
 
   logic                       accept;
   logic                       main_free;
@@ -102,19 +104,22 @@ module mxu_cl_wload
   // Routing
   // ---------------------------------------------------------------------------
   // Beats to tiles 6 and 7 and to memory 3 are taken and dropped. A beat
-  // moves only to an awake tile that has a free queue entry, so the decision
-  // uses local flops alone.
+  // moves only to an awake tile that has a credit, and the credits are
+  // counted here beside the main register, so the decision uses hub flops
+  // alone.
   assign {main_tile, main_mem, main_addr, main_data} = main_q;
 
   assign drop = (main_tile >= 3'(TILES)) || (main_mem == 2'd3);
 
+  // The send decode drives the wires to the branches, so it leaves out the
+  // tile range check of drop, which a tile number that matches never fails.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_open
-    assign target_open[tile] = wake[tile] & (credit_q[tile] != '0);
-    assign send[tile]        = move & ~drop & (main_tile == 3'(tile));
-    assign demand[tile]      = main_valid_q & ~drop & (main_tile == 3'(tile));
+    assign demand[tile]      = main_valid_q & (main_mem != 2'd3) & (main_tile == 3'(tile));
+    assign target_open[tile] = wake[tile] & ((hub_credit_q[tile] != '0) | hub_return_q[tile]);
+    assign send[tile]        = demand[tile] & target_open[tile];
   end
 
-  assign move = main_valid_q & (drop | (|(target_open & demand)));
+  assign move = (main_valid_q & drop) | (|send);
 
   // Checks start once a reset has reached this unit, since registers
   // power up at random and the staged reset arrives a few edges later.
@@ -125,11 +130,48 @@ module mxu_cl_wload
       checks_on <= 1'b1;
 
   // ---------------------------------------------------------------------------
-  // Branch registers and credits
+  // Hub credits
+  // ---------------------------------------------------------------------------
+  // A credit comes back through credit_return_q beside its tile and then
+  // hub_return_q here. It may be spent in the cycle in which it stands in
+  // hub_return_q, so the extra register leaves the credit loop at six cycles.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_hub
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hub_return_q[tile] <= 1'b0;
+        hub_credit_q[tile] <= CREDIT_W'(WL_DEPTH);
+      end else begin
+        hub_return_q[tile] <= branch_return[tile];
+        if (send[tile] && !hub_return_q[tile]) begin
+          hub_credit_q[tile] <= hub_credit_q[tile] - 1'b1;
+        end else if (!send[tile] && hub_return_q[tile]) begin
+          hub_credit_q[tile] <= hub_credit_q[tile] + 1'b1;
+        end
+      end
+    end
+
+    // Checks
+    a_credit_never_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      send[tile] |-> hub_credit_q[tile] != '0 || hub_return_q[tile]);
+
+    a_credit_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      hub_return_q[tile] |-> hub_credit_q[tile] != CREDIT_W'(WL_DEPTH));
+
+    // Each beat in the branch register and each credit on its way back holds
+    // one queue entry of the tile besides those counted at the hub
+    a_credits_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      int'(hub_credit_q[tile]) + int'(hub_return_q[tile]) + int'(branch_return[tile])
+        + int'(branch_valid[tile]) <= WL_DEPTH);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Branch registers
   // ---------------------------------------------------------------------------
   for (genvar tile = 0; tile < TILES; tile++) begin : g_branch
     logic                 branch_enable;
     logic                 branch_clk;
+    logic                 valid_q;
+    logic                 credit_return_q;
     logic [1:0]           mem_q;
     logic [7:0]           addr_q;
     logic [WL_DATA_W-1:0] data_q;
@@ -145,11 +187,11 @@ module mxu_cl_wload
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wl_valid[tile]        <= 1'b0;
-        credit_return_q[tile] <= 1'b0;
+        valid_q         <= 1'b0;
+        credit_return_q <= 1'b0;
       end else begin
-        wl_valid[tile]        <= send[tile];
-        credit_return_q[tile] <= wl_credit[tile];
+        valid_q         <= send[tile];
+        credit_return_q <= wl_credit[tile];
       end
     end
 
@@ -159,26 +201,12 @@ module mxu_cl_wload
       data_q <= main_data;
     end
 
-    assign wl_mem[tile]  = mem_q;
-    assign wl_addr[tile] = addr_q;
-    assign wl_data[tile] = data_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credit_q[tile] <= CREDIT_W'(WL_DEPTH);
-      end else if (send[tile] && !credit_return_q[tile]) begin
-        credit_q[tile] <= credit_q[tile] - 1'b1;
-      end else if (!send[tile] && credit_return_q[tile]) begin
-        credit_q[tile] <= credit_q[tile] + 1'b1;
-      end
-    end
-
-    // Checks
-    a_credit_never_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-      send[tile] |-> credit_q[tile] != '0);
-
-    a_credit_never_over : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-      credit_return_q[tile] |-> credit_q[tile] != CREDIT_W'(WL_DEPTH) || send[tile]);
+    assign wl_valid[tile]      = valid_q;
+    assign wl_mem[tile]        = mem_q;
+    assign wl_addr[tile]       = addr_q;
+    assign wl_data[tile]       = data_q;
+    assign branch_valid[tile]  = valid_q;
+    assign branch_return[tile] = credit_return_q;
   end
 
   assign wgt_ready = ready_q;
