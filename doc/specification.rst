@@ -1434,7 +1434,22 @@ The RTL of both levels is frozen from commit ``cd64cd3`` on, after the first
 complete layout and sign-off pass of both levels (run 09), with line and
 branch coverage of the cluster's bench at 99.7% and 98.8%. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
-test, named in its commit.
+test, named in its commit. The changes made so far are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``619b9e8``
+     - The tile's assertions start only after a reset of four cycles
+     - Gate-level runs of the synthesized cluster failed (run 09)
+   * - ``dc0b2b6``
+     - The weight router's credit counts move to the hub, and the credit
+       return is registered beside the tile and at the hub (section 5.3)
+     - Setup at SS missed by 398 ps on the credit loop (run 09)
 
 The die outline that the tiles at 64% utilization and the 12 um channels give
 is an L of 125,210.5 um2: a bounding box of 347.976 by 479.79 um with the
