@@ -235,3 +235,25 @@ run.
        requests to the tiles nearer the corner are delayed one cycle so that
        beats never meet in one OR.
      - ``backpressure``, ``masked``, cluster global route
+   * - 19
+     - The weight router's send decode reads a wake that stands beside the
+       tile. The decode takes each tile's wake (Sadachbia-MXU Specification,
+       sections 5.3 and 7), ``cfg_wake`` comes from a flip-flop, and every
+       tile input is driven from within about 25 um of the tile (section
+       13.4). With a beat for tile 5 at the head of the router, the path runs
+       from tile 5's wake flip-flop about 200 um to the hub, through the
+       decode, and about 200 um back to ``g_branch[5].valid_q`` and the branch
+       clock-gate enable. That is the 400 um round trip that missed setup by
+       398 ps at SS in run 09. A wake flip-flop placed at the hub instead
+       drives ``cfg_wake`` over about 200 um, outside the top's half of the
+       tile budget.
+     - serious
+     - The wake registers stand at the hub, where the send decode reads them,
+       and ``cfg_wake`` is the one tile input driven from the hub rather than
+       from beside the tile. Its wire to each tile is a designed hop within
+       the top's 313 ps (Sadachbia-MXU Specification, section 13.4). A second
+       copy beside each tile would only move the same wire ahead of the
+       flip-flop, behind the wake's next-state logic, with less margin.
+     - Routed cluster setup at SS, which no testbench run replaces.
+       ``reset_core`` (a burst to a sleeping tile after a reset and from idle)
+       and ``weights`` drive the sleeping-tile send.

@@ -1329,7 +1329,10 @@ are listed below.
 
 The top keeps its side of each tile hop within the other half of the period,
 less the setup uncertainty, which leaves about 313 ps for a clock-to-output
-and at most 25 um of wire.
+and at most 25 um of wire. ``cfg_wake`` is the exception: its registers stand
+in job control at the hub, because the weight router's send decode reads them
+in the same cycle, and each reaches its tile over a hop of up to 250 um with
+repeaters on M5 to M7, which takes less than the 313 ps.
 
 14. Verification plan
 =====================

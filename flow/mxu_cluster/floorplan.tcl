@@ -243,7 +243,7 @@ set band_low [expr {$notch_y - $channel}]
 # by job control and reaches the six request branches down the spine.
 set hub_x [expr {$notch_x + 54.0}]
 region hub [list $notch_x $band_low $hub_x $notch_y] \
-    {u_bcast.hub_* u_bcast.u_cg_hub* u_wload.main* u_wload.skid* u_wload.ready* u_wload.u_cg_main* u_wload.hub_*
+    {u_bcast.hub_* u_bcast.u_cg_hub* u_wload.main* u_wload.skid* u_wload.ready* u_wload.u_cg_main* u_wload.hub_* u_jobctl.wake_q*
      u_gather.hub_* u_gather.token_* u_gather.corner_* u_gather.keep_*}
 
 # Ingress, splitter, compactor and job control under the activation pins.
