@@ -1381,7 +1381,9 @@ below.
    * - ``reset_core``
      - ``rst_n`` alone at ``R_CORE`` in mid-job, in mid-drain, in mid weight
        load, right after an APB write and in mid-access, an access in the first
-       cycle after the reset ends, then an exact job.
+       cycle after the reset ends, then an exact job. Last, a reset of 32
+       cycles in mid-job with every tile busy, followed by a quiet stretch in
+       which every tile must go to sleep.
    * - ``reset_apb``
      - ``apb_rst_n`` alone at ``R_APB`` right after a write and in mid-access,
        checking that nothing is written twice or started, and an access in the
@@ -1396,6 +1398,51 @@ below.
    * - ``random``
      - Random jobs, masks, thresholds, weights and back-pressure against the
        model.
+
+Clock gating leaves no trace at the ports, because a gate held open costs
+only power. A second top, ``mxu_cluster_internal_tb``, contains the whole
+testbench and adds checks on the enables of each tile's clock gates in the runs
+``idle``, ``masked``, ``weights``, ``reset_core``, ``apb`` and ``random``. A
+probe is bound into every instance of the clock-gate cell and finds its tile
+and gate by the instance name, which the RTL and a flattened netlist share.
+The checks are listed below. A check fails unless all 36 tile gates are found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Unit gates
+     - While a tile's root gate is closed, its unit gates are closed. They
+       follow their units' work and are forced open only in reset and while
+       ``cfg_gate_en`` is 0, and in both cases the wake holds the root gate
+       open (section 7).
+   * - Sleep
+     - Every root gate is closed from 4 cycles after a core reset ends (when
+       ``wgt_ready`` rises), since a reset gives no hold, and from
+       ``2 * WAKE_HOLD`` cycles after the last weight transfer, result beat,
+       ``CTRL`` access, cycle of a job or cycle with ``GATE_EN`` written 0. A
+       job lasts from its ``START`` write to its last result beat.
+
+Section 7 states only when ``cfg_wake`` must be high, so the sleep check
+allows for the top holding the wake two cycles past ``WAKE_HOLD``, for the
+root enable flip-flop and for a weight beat that waits for a credit. The
+testbench sees the gates only through their enables and cannot check that the
+wake rises in time, which the result checks cover, since a beat that reaches
+a sleeping tile is lost.
+
+Two registers have a load term that no run keeping to the specification can
+show, so they are left unchecked. The APB side loads its holding data register
+only when it takes an access, but the master holds ``apb_pwdata`` until
+``apb_pready`` and the core copies the register within four ``clk`` edges of
+the take, so a load at every ``apb_clk`` edge hands the core the same value.
+The output register's valid flip-flop is cleared by the synchronized core reset
+and by the staged reset of the result path. After a ``rst_n`` pulse of
+``R_CORE`` the synchronized reset is low for at least three edges, the staged
+reset falls two edges after it and empties the output FIFO at the third, and
+the staged reset is released last. Only a pulse that spans no ``clk`` edge,
+which is shorter than ``R_CORE``, would show the staged term.
 
 14.2 Flow runs and scripts
 --------------------------

@@ -101,3 +101,15 @@ sdc  = ["constraints/mxu_cluster.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mxu_cluster.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Second bench
+# ------------------------------------------------------------------------------
+# The same testbench with checks on the tiles' clock-gate enables, which
+# leave no trace at the ports
+[[extra_bench]]
+top      = "mxu_cluster_internal_tb"
+files    = ["tb/mxu_tb_if.sv", "tb/mxu_tb_pkg.sv", "tb/mxu_cluster_tb.sv", "tb/mxu_tb_gate_probe.sv",
+            "tb/mxu_tb_internal_checks.sv", "tb/mxu_cluster_internal_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=idle", "+test=masked", "+test=weights", "+test=reset_core", "+test=apb", "+test=random"]

@@ -71,6 +71,13 @@ package mxu_tb_pkg;
   // apb_clk cycles after rst_n rises from which every access completes
   localparam int APB_AFTER_CORE_RESET = 6;
 
+  // clk cycles that a tile's wake holds after its last input
+  localparam int WAKE_HOLD = 32;
+
+  // Clock gates of a tile by their instance names, root first
+  localparam int    TILE_GATES = 6;
+  localparam string GATE_NAMES [TILE_GATES] = '{"root", "dense", "outlier", "shadow", "accum", "drain"};
+
   // Shortest resets, in cycles of their own clocks (R_CORE, R_APB)
   localparam int CORE_RESET_CYCLES = 1;
   localparam int APB_RESET_CYCLES  = 1;
@@ -93,6 +100,11 @@ package mxu_tb_pkg;
 
   int     printed;
   int     printed_results;
+
+  // Clock-gate enables, kept up to date by the gate probes of the internal
+  // bench, which also count the gates that they found
+  logic   gate_enable [TILES][TILE_GATES];
+  int     gates_found = 0;
 
   function automatic void fail(string message);
     errors++;

@@ -1135,6 +1135,17 @@ class mxu_tb_tests;
     apb_check_value(ADDR_JOB, 32'h0);
 
     exact_job(10);
+
+    // Every tile is busy when the reset comes, and the ports then stay quiet
+    // long enough for all of them to go to sleep
+    step("a long reset in mid-job with every tile busy, then nothing offered for a while");
+    set_job(64, 2, 0);
+    queue_vectors(128, 2);
+    start_job();
+    wait_accepted(40, 2000);
+    core_reset(LONG_RESET_CYCLES);
+    repeat (8 * WAKE_HOLD) @(posedge bus.clk);
+    first_access_after_core_reset();
   endtask
 
   // ===========================================================================
