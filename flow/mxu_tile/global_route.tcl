@@ -15,6 +15,11 @@ estimate_parasitics -global_routing
 # ------------------------------------------------------------------------------
 # Timing repair on routed wires
 # ------------------------------------------------------------------------------
+# Repair aims 5% under the libraries' 320 ps slew limit. Extraction after the
+# detailed route reads the long scan-enable branches up to 2 ps slower than
+# these global-route estimates, and repair otherwise stops right at the limit.
+set_max_transition 304 [current_design]
+
 global_route -start_incremental
 layout_repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)

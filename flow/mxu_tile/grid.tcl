@@ -44,6 +44,54 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Memory rail vias
+# ------------------------------------------------------------------------------
+# The memories' M4 rails are 96 nm tall, and pdngen fills every crossing with
+# two cuts in an M4 enclosure of that height. The memories have no layout, so
+# in the cluster's GDS each enclosure stands alone, and rule M4.W.3 bars an M4
+# height that is an even multiple of 24 nm. Each crossing gets one cut in a
+# 72 nm enclosure instead, which lies inside the rail.
+set block     [ord::get_db_block]
+set tech      [[ord::get_db] getTech]
+set rail_rule [$tech findViaGenerateRule M5_M4widePWR0p864]
+
+set rail_via [odb::dbVia_create $block via4_5_216_72]
+set params   [$rail_via getViaParams]
+$params setBottomLayer      [$tech findLayer M4]
+$params setCutLayer         [$tech findLayer V4]
+$params setTopLayer         [$tech findLayer M5]
+$params setXCutSize         [ord::microns_to_dbu 0.216]
+$params setYCutSize         [ord::microns_to_dbu 0.024]
+$params setXCutSpacing      [ord::microns_to_dbu 0.034]
+$params setYCutSpacing      [ord::microns_to_dbu 0.034]
+$params setYBottomEnclosure [ord::microns_to_dbu 0.024]
+$params setNumCutRows       1
+$params setNumCutCols       1
+$rail_via setViaParams $params
+$rail_via setViaGenerateRule $rail_rule
+
+set crossings {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL"
+                && [[$box getBlockVia] getViaGenerateRule] eq $rail_rule} {
+                lappend crossings $box
+            }
+        }
+    }
+}
+if {![llength $crossings]} {
+    error "grid: no via onto the memory rails"
+}
+foreach box $crossings {
+    odb::dbSBox_create [$box getSWire] $rail_via [$box xCenter] [$box yCenter] [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+}
+puts "grid: [llength $crossings] memory rail vias of one cut"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
