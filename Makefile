@@ -94,6 +94,7 @@ include flow/mxu_tile/level.mk
 include flow/mxu_cluster/level.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -140,15 +141,17 @@ test-bench:
 # Sign-off of every level
 # ------------------------------------------------------------------------------
 # Builds each level to GDS and runs the sign-off command and the project's own
-# checks. The cluster's final DEF and GDS are built first, and its committed
-# supply sources must match the grid's bumps.
+# checks. Both levels and their hand-off views are built first, since the
+# sign-off runs compare the committed views with them, and the cluster's
+# committed supply sources must match the grid's bumps.
 .PHONY: signoff
 signoff: tile-views
-	$(MAKE) signoff-tile
 	$(MAKE) place-cluster groute-cluster route-cluster gds-cluster equiv-tile equiv-cluster
+	$(MAKE) handoff
+	$(MAKE) signoff-tile
 	$(MAKE) check-sources-cluster check-reset-x check-scan-tile check-scan-cluster
 	signoff run signoff/mxu_cluster.toml
-	$(MAKE) check-flat-timing check-power-ratio check-ir-sum
+	$(MAKE) check-flat-timing check-power-ratio check-ir-sum check-liberty-model
 
 help:
 	@echo "make test            model tests and a short testbench run"
@@ -182,3 +185,4 @@ help:
 	@echo "make check-power-ratio   idle and masked standard-cell power against full load at SS"
 	@echo "make check-ir-sum        tile and cluster drop per rail at 1.25 times full load"
 	@echo "make trial-flat-timing / trial-power-ratio   the same on the placed cluster, as a trial"
+	@echo "make handoff / views / check-liberty-model   hand-off set in $(BUILD)/handoff/, its LEF and Liberty into views/, the cluster's Liberty against flat timing"

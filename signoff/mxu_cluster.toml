@@ -92,6 +92,19 @@ from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed LEF abstract and Liberty views of the cluster are the ones that
+# make handoff writes from the final database (make views copies them).
+[[rebuilt]]
+committed = "views/mxu_cluster.lef"
+built     = "build/handoff/mxu_cluster/mxu_cluster.lef"
+
+[[rebuilt]]
+committed = "views/mxu_cluster.*.lib"
+built     = "build/handoff/mxu_cluster/mxu_cluster.*.lib"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]

@@ -86,6 +86,19 @@ load_ff   = 4.0
 against   = "mean"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed LEF abstract and Liberty views of the tile are the ones that
+# make handoff writes from the final database (make views copies them).
+[[rebuilt]]
+committed = "views/mxu_tile.lef"
+built     = "build/handoff/mxu_tile/mxu_tile.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile.*.lib"
+built     = "build/handoff/mxu_tile/mxu_tile.*.lib"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]
