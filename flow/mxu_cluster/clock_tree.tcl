@@ -33,14 +33,11 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Tile clock pins
+# Delay before a clock pin
 # ------------------------------------------------------------------------------
-# The tree builder takes the view's latest path, the tile's last register, so
-# the top's registers land about 45 ps after the tile's mean at SS. Buffers
-# before each tile's clock pin delay it until the pin's arrival plus the tile's
-# mean latency (TILE_CLOCK_LATENCY, at SS) meets the top's mean register
-# arrival, within half a buffer, so the tile ports keep the budgets that they
-# were built for.
+# Buffers go one at a time before the pin, each beside it, until the arrival
+# that the command prefix reads is within half a buffer of the target (and no
+# further than 8 ps).
 proc clock_arrival_at {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set at [string first "(clk ^) r " $text]
@@ -50,28 +47,104 @@ proc clock_arrival_at {pin} {
     expr {($early + $late) / 2}
 }
 
+proc delay_clock_pin {inst pin_name name measure target} {
+    lassign [[$inst findITerm $pin_name] getAvgXY] - x y
+    set pin      [get_pins [$inst getName]/$pin_name]
+    set location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    set before   [{*}$measure]
+    set count    0
+    set step     0.0
+    while {[set gap [expr {$target - [{*}$measure]}]] > max(8.0, $step / 2)} {
+        if {[incr count] > 12} { error "clock tree: $name stays early after 12 buffers" }
+        set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $pin -location $location \
+                        -buffer_name clkdelay_$name -net_name clknet_delay_$name]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        set step [expr {$gap - ($target - [{*}$measure])}]
+    }
+    list $before [{*}$measure] $count
+}
+
+set delay_cell BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Branch clock gates
+# ------------------------------------------------------------------------------
+# The tree builder balances the gated branches coarsely. The branch registers
+# beside each tile came out 10 to 30 ps (mean) before the hub registers that
+# launch into them, and with the late and early derates on the parts of the
+# tree that the two do not share, every hub to branch path lost 70 to 115 ps
+# of setup. Buffers before each branch gate's clock pin bring its registers to
+# the hub's mean arrival plus a lead, which covers most of that derate. The
+# branch to tile paths have over 150 ps to spare, and the hub to branch hops
+# are long enough to keep hold at FF. The ungated credit and valid registers
+# of each branch stay on the tree.
+proc gated_sinks {gate} {
+    set found {}
+    set nets  [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *DFF* $master] || [string match SDF* $master]} {
+                lappend found [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {![llength $found]} { error "clock tree: no register behind [$gate getName]" }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [clock_arrival_at $pin]}] }
+    expr {$sum / [llength $pins]}
+}
+
+proc gate_named {pattern} {
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { return $inst }
+    }
+    error "clock tree: no clock gate is named $pattern"
+}
+
+set branch_lead 40.0
+set branches [open $output/clock_branches.txt w]
+puts $branches [format "%-28s %10s %10s %10s %8s" gate hub_ps before_ps after_ps buffers]
+foreach {unit hub_gate} {u_bcast u_cg_hub u_wload u_cg_main} {
+    set hub_mean [mean_arrival [gated_sinks [gate_named $unit.$hub_gate.u_icg]]]
+    foreach index {0 1 2 3 4 5} {
+        set gate   [gate_named "$unit.g_branch\\\[$index\\\].u_cg_branch.u_icg"]
+        set sinks  [gated_sinks $gate]
+        set result [delay_clock_pin $gate CLK [string trimleft $unit u_]_branch$index \
+                        [list mean_arrival $sinks] [expr {$hub_mean + $branch_lead}]]
+        puts $branches [format "%-28s %10.1f %10.1f %10.1f %8d" $unit.g_branch\[$index\] $hub_mean {*}$result]
+    }
+}
+close $branches
+puts [read [open $output/clock_branches.txt]]
+
+# ------------------------------------------------------------------------------
+# Tile clock pins
+# ------------------------------------------------------------------------------
+# The tree builder takes the view's latest path, the tile's last register, so
+# the top's registers land about 45 ps after the tile's mean at SS. Buffers
+# before each tile's clock pin delay it until the pin's arrival plus the tile's
+# mean latency (TILE_CLOCK_LATENCY, at SS) meets the top's mean register
+# arrival, so the tile ports keep the budgets that they were built for.
 set registers  [dict get [::clock_arrival::sinks clk] slow]
 set mean       [::clock_arrival::mean $registers]
 set target     [expr {$mean - $::env(TILE_CLOCK_LATENCY)}]
-set delay_cell BUFx4_ASAP7_75t_R
 puts [format "tile clock pins: top registers at %.1f ps, tile pins aimed at %.1f ps" $mean $target]
 foreach index {0 1 2 3 4 5} {
     set pin [get_pins u_tile$index/clk]
-    lassign [[[$block findInst u_tile$index] findITerm clk] getAvgXY] - x y
-    set before [clock_arrival_at $pin]
-    set count  0
-    set step   0.0
-    while {[set gap [expr {$target - [clock_arrival_at $pin]}]] > max(8.0, $step / 2)} {
-        if {[incr count] > 12} { error "clock tree: u_tile$index/clk stays early after 12 buffers" }
-        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-                        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                        -buffer_name clkdelay_tile$index -net_name clknet_delay_tile$index]
-        set_dont_touch $buffer
-        estimate_parasitics -placement
-        set step [expr {$gap - ($target - [clock_arrival_at $pin])}]
-    }
-    puts [format "tile clock pins: u_tile%d/clk from %.1f to %.1f ps with %d buffers" \
-              $index $before [clock_arrival_at $pin] $count]
+    lassign [delay_clock_pin [$block findInst u_tile$index] clk tile$index [list clock_arrival_at $pin] $target] \
+        before after count
+    puts [format "tile clock pins: u_tile%d/clk from %.1f to %.1f ps with %d buffers" $index $before $after $count]
 }
 
 # ------------------------------------------------------------------------------

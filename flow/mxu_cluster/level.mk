@@ -133,6 +133,39 @@ $(CLUSTER_DIR)/route_global/overflow.txt: $(CLUSTER_DIR)/route_global/mxu_cluste
 	@$(call ROUTE_OVERFLOW,$(CLUSTER_DIR)/route_global/route_global.log) > $@
 
 # ------------------------------------------------------------------------------
+# Estimates against extraction
+# ------------------------------------------------------------------------------
+# Worst and 95th-percentile setup slack at SS, worst hold at FF and the top
+# registers' clock arrival at SS (5th, 50th and 95th percentile) of each stage
+# on its own wires, then each figure less that of the detailed route, whose
+# cells are those of the tree and the global route. The final stage adds the
+# repairs on extracted wires.
+CLUSTER_CORRELATED := place cts route_global route final
+
+define cluster_correlation
+$(CLUSTER_DIR)/$(1)/correlation.txt: $(CLUSTER_DIR)/$(1)/mxu_cluster.odb $(CLUSTER_FLOW)/correlate.tcl \
+        $$(LAYOUT_INPUTS_mxu_cluster)
+	@echo "correlation mxu_cluster $(1)"
+	@$$(call logged,$$(@D)/correlate.log,$$(LAYOUT_ENV_mxu_cluster) STAGE=$(1) STAGE_IN=$$< STAGE_OUT=$$(@D) \
+	    $$(RUN_LAYOUT) $(CLUSTER_FLOW)/correlate.tcl)
+endef
+$(foreach stage,$(CLUSTER_CORRELATED),$(eval $(call cluster_correlation,$(stage))))
+
+CLUSTER_CORRELATION_HEAD := %-13s %-14s %8s %8s %8s %8s %8s %8s\n
+
+$(CLUSTER_DIR)/correlation.txt: $(foreach stage,$(CLUSTER_CORRELATED),$(CLUSTER_DIR)/$(stage)/correlation.txt)
+	@{ printf '$(CLUSTER_CORRELATION_HEAD)' stage wires setup setup_95 hold_FF clock_5 clock_50 clock_95; cat $^; \
+	   echo; cat $^ | awk '{ row[NR] = $$0; if ($$1 == "route") for (i = 3; i <= 8; i++) ref[i] = $$i } \
+	       END { printf "$(CLUSTER_CORRELATION_HEAD)", "less route", "", "", "", "", "", "", ""; \
+	             for (n = 1; n <= NR; n++) { split(row[n], f); printf "%-13s %-14s", f[1], f[2]; \
+	                 for (i = 3; i <= 8; i++) printf " %8s", f[i] == "ideal" ? "" : sprintf("%.1f", f[i] - ref[i]); \
+	                 print "" } }'; } > $@
+	@cat $@
+
+.PHONY: correlate-cluster
+correlate-cluster: $(CLUSTER_DIR)/correlation.txt
+
+# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 # The tile's merge serves here too: kit cells come as instances of the kit's
