@@ -69,20 +69,26 @@ foreach net {VDD VSS} {
 # Core grid
 # ------------------------------------------------------------------------------
 # Rails on M1 and M2 and straps on M5 and M6 serve the cells in the channels.
-# M7 straps cross everything, the tiles included, and land on the M6 straps of
-# both. M8 and M9 carry no signals, so their straps cover most of the outline
-# at the 1.6 um that the deck's 2 um width limit allows, 1 um apart, and every
-# bump pad lies over straps of both nets.
+# The M5 straps' offset puts two straps of each net over the rows of the 11 um
+# spine, 5.4 um apart, so that its clock buffers are never more than 2.4 um
+# of thin rail away from a via stack. M7 straps cross everything, the tiles
+# included, and land on the M6 straps of both. They stand 5.4 um apart on
+# each net, because each tile draws about 90 mW through them alone, and still
+# leave three quarters of the M7 tracks over a tile to the top's buses. M8
+# and M9 carry no signals, so their straps cover two thirds of the outline:
+# 1.96 um wide, just under the deck's 2 um limit, and 1.04 um apart, the
+# spacing that any strap longer than 1 um needs. Every bump pad lies over
+# straps of both nets.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8   -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8   -pitch 5.4  -offset 2.0 \
     -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 1.0 \
+add_pdn_stripe -grid core -layer M8 -width 1.96  -spacing 1.04  -pitch 6.0  -offset 1.0 \
     -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 1.0 \
+add_pdn_stripe -grid core -layer M9 -width 1.96  -spacing 1.04  -pitch 6.0  -offset 1.0 \
     -extend_to_boundary
 
 # Via arrays above M6 at the pitches that the deck's cut spacing needs
@@ -102,15 +108,89 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mxu_tile -halo 0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Rails under the notch's pins
+# ------------------------------------------------------------------------------
+# The activation and weight pins stand on M5 along the notch's lower edge, so
+# the M5 straps there stop short of the front band's top two rails, which
+# would then be fed only from their far ends. Each strap that ends below a
+# rail of its net is joined to that rail on M3, from the pad of its last via
+# stack, with one more M2 to M3 via. M3 carries no pins there.
+set m2    [[ord::get_db_tech] findLayer M2]
+set m3    [[ord::get_db_tech] findLayer M3]
+set m5    [[ord::get_db_tech] findLayer M5]
+set reach [expr {round(0.6 * $dbu)}]
+
+foreach net_name {VDD VSS} {
+    set rails  {}
+    set straps {}
+    set pads   {}
+    set stacks {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [$via getBottomLayer] eq $m2 && [$via getTopLayer] eq $m3} {
+                    lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                        [expr {([$box yMin] + [$box yMax]) / 2}] $via $wire]
+                }
+            } elseif {[$box getTechLayer] eq $m2 && [$box getDY] < 0.05 * $dbu} {
+                lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } elseif {[$box getTechLayer] eq $m5} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+            } elseif {[$box getTechLayer] eq $m3} {
+                lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set joined 0
+    foreach strap $straps {
+        lassign $strap x top
+        set last ""
+        foreach stack $stacks {
+            lassign $stack stack_x stack_y
+            if {abs($stack_x - $x) > 2 || $stack_y > $top} continue
+            if {$last eq "" || $stack_y > [lindex $last 1]} { set last $stack }
+        }
+        if {$last eq ""} continue
+        lassign $last stack_x stack_y via wire
+
+        set next ""
+        foreach rail $rails {
+            lassign $rail left right rail_y
+            if {$rail_y <= $top || $rail_y - $stack_y > $reach || $x < $left || $x > $right} continue
+            if {$next eq "" || $rail_y < $next} { set next $rail_y }
+        }
+        set pad ""
+        foreach candidate $pads {
+            lassign $candidate left bottom right upper
+            if {$left <= $stack_x && $right >= $stack_x && $bottom <= $stack_y && $upper >= $stack_y} {
+                set pad $candidate
+            }
+        }
+        if {$next eq "" || $pad eq ""} continue
+
+        lassign $pad left bottom right upper
+        odb::dbSBox_create $wire $m3 $left $bottom $right [expr {$next + $upper - $stack_y}] STRIPE
+        odb::dbSBox_create $wire $via $stack_x $next STRIPE
+        incr joined
+    }
+    puts "grid: $joined $net_name rails joined on M3 above the ends of their straps"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ------------------------------------------------------------------------------
 # Bump feed points
 # ------------------------------------------------------------------------------
-# Each bump feeds its net at the middle of every M9 strap of that net under its
-# pad. Straps beside the notch stop short of it, and a bump above their end
-# feeds only the straps that reach it. The list is what the drop analysis
+# A bump's pad lands on every M9 strap of its net under its 16 um footprint,
+# so each of those straps is fed along the pad's whole length: a point every
+# strap width, as the drop analysis takes a point to be a square as wide as
+# the strap. Straps beside the notch stop short of it, and a bump above their
+# end feeds only the straps that reach it. The list is what the drop analysis
 # takes as its sources.
 set m9     [[ord::get_db_tech] findLayer M9]
 set report [open $output/bumps.csv w]
@@ -123,10 +203,19 @@ foreach bump $bumps {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m9} continue
             set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set strap  [expr {[$box getDX] / double($dbu)}]
+            set bottom [expr {[$box yMin] / double($dbu)}]
+            set top    [expr {[$box yMax] / double($dbu)}]
             if {abs($centre - $x) > $bump_pad / 2} continue
-            if {$y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)} continue
-            puts $report [format "%d,%s,M9,%.3f,%.3f" $index $net $centre $y]
-            incr points
+            if {$y < $bottom || $y > $top} continue
+            set low    [expr {max($y - $bump_pad / 2, $bottom) + $strap / 2}]
+            set high   [expr {min($y + $bump_pad / 2, $top) - $strap / 2}]
+            set count  [expr {int(floor(($high - $low) / $strap + 1e-6)) + 1}]
+            set step   [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0.0}]
+            for {set point 0} {$point < $count} {incr point} {
+                puts $report [format "%d,%s,M9,%.3f,%.3f" $index $net $centre [expr {$low + $point * $step}]]
+                incr points
+            }
         }
     }
     if {!$points} { error "grid: bump $index ($net at $x, $y) has no strap of its net" }
