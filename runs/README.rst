@@ -108,6 +108,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,537
      - ``9f2a540``
+   * - 10
+     - cluster
+     - GDS
+     - -298.9
+     - -56,479
+     - +0.2
+     - 4,612
+     - 0
+     - 6,344
+     - ``fbe6db3``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -126,6 +136,7 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 07, clock gates on the output FIFO entries, not taken: ``07_fifo_clock_gates_trial.rst``
 - Run 08, the cluster's global-route overflow cut by 87%: ``08_cluster_congestion.rst``
 - Run 09, the cluster's first complete pass to GDS and sign-off: ``09_cluster_first_pass.rst``
+- Run 10, first closure steps at the top: ``10_cluster_closure_first_steps.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF (``mxu_cluster_routed.png`` from the final of commit ``9f2a540``,

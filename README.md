@@ -12,12 +12,17 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 
 ![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
-**Status: not signed off.** The tile is routed to GDS and gives SIGNOFF PASS
-at its own level (runs 05 and 09). The cluster has had its first complete
-pass (run 09): it is routed to GDS with no router violation, and its
-sign-off run fails on setup, static drop, the slew at two long hops and one
-DRC rule, each of which stands in `signoff/pending` with its cause. The RTL of both levels
-is frozen (Sadachbia-MXU Specification, section 15).
+**Status: not signed off.** The tile is routed to GDS, and its sign-off run
+on commit `003a282` passes every check but the outline goals, whose figure
+names the sign-off command does not measure (SIGNOFF OPEN, a 'tool:' row in
+`signoff/pending`). Its earlier SIGNOFF PASS (runs 05 and 09) did not clear
+DRC rule M4.W.3, which the cluster's run found inside the tiles; the tile's
+grid now draws none (run 10). The cluster is routed to GDS with no router
+violation and misses setup by 298.9 ps at SS in the flow (run 10); its last
+complete sign-off run (run 09) failed on setup, static drop, hop slews and
+that DRC rule. Each open item stands in `signoff/pending` with its cause.
+The RTL of both levels is frozen (Sadachbia-MXU Specification, section 15),
+with the changes listed there.
 
 ## Targets and results
 
@@ -26,13 +31,13 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.7 ps (sign-off); cluster -398.8 ps at SS, 2,107 endpoints (sign-off), -397.7 ps in the flow | run 05 `685fc54`; run 09 `9f2a540` |
-| Hold at FF | slack >= 0 | tile +5.3 ps (sign-off); cluster met (sign-off), +0.3 ps in the flow | runs 05 and 09 |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup -397.7 ps (the cluster's own worst path); hold +6.3 ps, inside the tiles | run 09, `9f2a540` |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster -298.9 ps in the flow (-398.8 ps at sign-off in run 09) | run 10 `003a282`, `fbe6db3`; run 09 `9f2a540` |
+| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +0.2 ps in the flow (met at sign-off in run 09) | runs 09 and 10 |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup -397.7 ps (the cluster's own worst path); hold +6.3 ps, inside the tiles; not repeated on run 10 | run 09, `9f2a540` |
 | Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | runs 05 and 09 |
 | Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes | run 09 |
 | SLVT share | at most 32% of cells | tile 0%, cluster 8.7% | runs 05 and 09 |
-| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | tile 0.20% at full load; cluster 4.12% on VDD and 4.03% on VSS at full load; sum of both levels at 1.25 times full load 5.38% (VDD) and 5.30% (VSS) | runs 05 and 09 |
+| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | tile 0.197% (VDD) and 0.192% (VSS) at full load; cluster 1.39% per rail at full load on a routed run of the new grid (4.12% and 4.03% in run 09); the sum at 1.25 times full load was 5.38% and 5.30% in run 09 and is not yet measured again | runs 09 and 10 |
 | Idle standard-cell power | at most 15% of full load | 8.0% (14.5 of 181.4 mW) | run 09, `5d605b8` |
 | Power with three tiles masked | at most 62% of full load | 56.2% (102.0 of 181.4 mW) | run 09, `5d605b8` |
 | Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
@@ -42,7 +47,9 @@ the design, with the run that gave it (the records are in `runs/`).
 | Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
 | Cells | tile 90,000, top 60,000 planned | tile 38,877, top 25,635 synthesized | runs 01 and 09 |
 | Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 09 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; cluster not passed (setup, drop, two hop slews, one DRC rule) | runs 05 and 09, `619b9e8` and `9f2a540` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 (one proved equivalent) with the second bench; the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 10 |
+| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster box 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 10 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster not passed (setup and slew in the flow, no complete run on run 10's database) | runs 09 and 10, `003a282` and `fbe6db3` |
 
 The power ratios come from the testbench's workload, idle and masked runs
 simulated on the routed netlists of both levels, each over the window that
@@ -64,6 +71,10 @@ project's own checks (`check-reset-x`, `check-scan-tile`,
 `check-scan-cluster`, `check-flat-timing`, `check-power-ratio`,
 `check-ir-sum`). Every stage keeps its database in `build/LEVEL/STAGE/`
 and runs again only when the content of its inputs changes.
+`make handoff` writes the hand-off set of both levels (GDS, LEF, netlist,
+SPEF, SDC and Liberty) into `build/handoff/`, `make views` copies its LEF and
+Liberty into `views/`, and `check-liberty-model` compares the cluster's
+Liberty with flat timing (Sadachbia-MXU Integration Notes).
 `trial-flat-timing` and `trial-power-ratio` run the same checks on the placed
 cluster, with its wires estimated and its clocks ideal, and label their
 results as a trial. `make signoff` builds both levels from a clean checkout
@@ -86,7 +97,7 @@ step that each runs are listed in `tools/README.rst`. CI runs `.ci/run`.
 
 | Path | Content |
 |---|---|
-| `doc/` | specification, interface datasheet, design review |
+| `doc/` | specification, interface datasheet, integration datasheet, design review |
 | `rtl/` | SystemVerilog of the tile, the top and the common wrappers |
 | `sim/macros/` | simulation models of the three memory macros |
 | `tb/` | self-checking testbench of the cluster |
@@ -96,4 +107,5 @@ step that each runs are listed in `tools/README.rst`. CI runs `.ci/run`.
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `signoff/` | sign-off limits and configurations, and the pending list |
 | `runs/` | run table, run records, pictures and report excerpts |
+| `views/` | hand-off LEF and Liberty of both levels, written by `make handoff` and copied by `make views` |
 | `tools/` | make include, synthesis script and hooks of the tools |
