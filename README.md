@@ -74,7 +74,7 @@ and runs again only when the content of its inputs changes.
 `make handoff` writes the hand-off set of both levels (GDS, LEF, netlist,
 SPEF, SDC and Liberty) into `build/handoff/`, `make views` copies its LEF and
 Liberty into `views/`, and `check-liberty-model` compares the cluster's
-Liberty with flat timing (Sadachbia-MXU Integration Notes).
+Liberty with flat timing (Sadachbia-MXU Integration).
 `trial-flat-timing` and `trial-power-ratio` run the same checks on the placed
 cluster, with its wires estimated and its clocks ideal, and label their
 results as a trial. `make signoff` builds both levels from a clean checkout
