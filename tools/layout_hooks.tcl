@@ -12,9 +12,11 @@ proc layout_stage_settings {stage} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Nets of ports under case analysis keep all their loads unless named.
-proc layout_repair_design {} {
-    repair_design -case_ports
+# Nets of ports under case analysis keep all their loads unless named. A
+# margin in percent of each slew limit keeps in hand what the router adds to
+# long wires that the estimates read straight.
+proc layout_repair_design {{slew_margin 0}} {
+    repair_design -case_ports -slew_margin $slew_margin
 }
 
 # ------------------------------------------------------------------------------
@@ -53,11 +55,27 @@ proc layout_route_time_limit {seconds} {
 }
 
 # Rounds of repair on extracted parasitics, each routed in detail and
-# extracted again, with bad rounds undone
+# extracted again, with bad rounds undone. A round is kept for any gain, since
+# the default threshold of gain undid rounds that mended every slew miss and
+# hold and took 80 ps of setup (run 11). The rounds leave out the router's own
+# cures against crosstalk, which no limit asks for: on the routed cluster they
+# took 3,000 buffers and 90 ps of setup (run 10).
 proc layout_routed_repair {rules hold_margin route_args rounds} {
-    repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+    set_signoff_parts -noise_cures 0
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -all_gains \
         -extract_args [list -ext_model_file $rules] -route_args $route_args \
         -design_args [list -case_ports]
+}
+
+# Setup repair on a placement that may copy a late register whose loads lie
+# far apart, and give each copy the loads near it
+proc layout_repair_setup_copies {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -copy_registers any
+}
+
+# Lets nets leave the layer range that layout_net_layers gave them
+proc layout_net_layers_free {nets} {
+    set_net_routing -reset $nets
 }
 
 # ------------------------------------------------------------------------------
