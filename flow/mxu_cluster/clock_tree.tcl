@@ -152,11 +152,15 @@ foreach index {0 1 2 3 4 5} {
 # ------------------------------------------------------------------------------
 # Hold is repaired at the fast corner with a margin, since the tiles' views
 # leave out the few picoseconds by which flat timing across the hierarchy
-# reads worse.
+# reads worse. Setup is repaired with 120 ps in hand: the estimates after the
+# tree read the worst slack 123 ps better than extraction (run 10), on the
+# long hops whose wires the router lays round the tiles. The first pass may
+# copy a late register and share its loads out by place.
 estimate_parasitics -placement
-layout_repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
-layout_repair_design
+layout_repair_design 25
+layout_repair_setup_copies 120
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 120
+layout_repair_design 25
 detailed_placement
 global_connect
 check_placement -verbose

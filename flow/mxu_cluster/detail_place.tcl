@@ -9,9 +9,11 @@ improve_placement
 
 # Setup is repaired on the legal placement, where the wires are what the
 # router will start from, and slew, load and fanout are checked again after.
+# Both keep a margin for what the estimates leave out (see the clock tree
+# stage).
 estimate_parasitics -placement
-repair_timing -setup
-layout_repair_design
+repair_timing -setup -setup_margin 120
+layout_repair_design 25
 detailed_placement
 global_connect
 check_placement -verbose

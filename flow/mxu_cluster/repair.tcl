@@ -9,8 +9,12 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own beside its pin.
 buffer_ports -inputs -outputs
 
-# The scan enable is held by case analysis in the functional constraints, so
-# its net is named here to get a buffer tree like any other.
-repair_design -case_ports
+# The scan enable and the test mode are held by case analysis in the
+# functional constraints, and their nets are repaired like any other. Slew is
+# repaired with a quarter of each limit in hand, because the router lays the
+# long wires of this level on M2 to M7 with detours that the estimates leave
+# out: without the margin, 63 pins broke their limit after the detailed route
+# and their repair on the routed wires cost setup (run 11).
+layout_repair_design 25
 
 save_stage
