@@ -26,11 +26,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 layout_net_layers_free [get_nets $clock_nets]
 
-# test_mode and scan_en stay held by case analysis, so that the rounds time
-# the functional paths alone; their nets are still repaired for slew and load
-# (run 10 lifted the case analysis here, and the rounds then spent 94 ps of
-# setup on scan paths).
+# test_mode stays held by case analysis, so that the rounds time the
+# functional paths alone (run 10 lifted it here, and the rounds spent 94 ps
+# of setup on test paths). scan_en is let free for the rounds: a net under
+# case analysis has no slew in the timer, and its routed tree was left over
+# the slew limit that sign-off reads at the scan-enable pins (0.36 ns, run
+# 11). Its own paths and the shift paths into the scan inputs are taken out
+# of setup meanwhile, since the functional mode never uses them, and the case
+# analysis is set again after the rounds.
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set_false_path -from $scan_enable
+set_false_path -setup -to [get_pins */SI]
 layout_routed_repair $rules $::env(HOLD_MARGIN) $route_args $::env(ECO_ROUNDS)
+set_case_analysis 0 $scan_enable
 global_connect
 layout_extract $rules
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \

@@ -46,9 +46,20 @@ set_wire_rc -clock -layer M5
 # Constraints
 # ------------------------------------------------------------------------------
 # Once the tree stands, which the database records, the port budgets count
-# from the registers' mean clock arrival, found on estimated wires.
+# from the registers' mean clock arrival. The constraints take it from the
+# register whose arrival is nearest the mean, on estimated wires until the
+# design is routed and on extracted wires after, as sign-off finds it. Taken
+# on estimated wires, another register became the reference of the routed
+# cluster, and the flow read hold at the weight port met (+7.9 ps at SS)
+# where sign-off found it missed by 27.5 ps (run 11).
 set ::clock_tree_built [expr {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"}]
-if {$::clock_tree_built} { estimate_parasitics -placement }
+set clock_net [[ord::get_db_block] findNet clk]
+set ::routed [expr {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"}]
+if {$::routed} {
+    layout_extract $platform/rcx_patterns.rules
+} elseif {$::clock_tree_built} {
+    estimate_parasitics -placement
+}
 read_sdc $::env(SDC_FUNC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
