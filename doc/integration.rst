@@ -17,9 +17,10 @@ valid/ready streams, returns INT32 results on a third and is set up over
 APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
-The block is not signed off. The views below come from the best routed
-databases, and the cluster's own sign-off misses setup, static drop, two
-slews and one DRC rule, as run 09 records. Figures
+The block is not signed off. The views below come from the routed
+databases of run 11 (commit ``69188f3``), and the cluster's own sign-off
+misses setup by 59.8 ps and hold by 5.6 ps at its input ports and has 11
+pins over the slew limit, as run 11 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -190,7 +191,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 09, commit ``9f2a540``). The limit on the spread is 5% of the
+record (run 11, commit ``69188f3``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -205,31 +206,31 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 624.7 ps
-     - 30.0 ps
+     - 756.6 ps
+     - 32.7 ps
      - 1,092
-     - 127.6 ps
-     - 0.6 ps
+     - 99.7 ps
+     - 2.0 ps
      - 84
    * - TT
-     - 452.4 ps
-     - 30.7 ps
+     - 547.8 ps
+     - 32.5 ps
      - 1,092
-     - 91.0 ps
+     - 71.2 ps
      - 1.0 ps
      - 84
    * - FF
-     - 354.2 ps
-     - 31.0 ps
+     - 426.8 ps
+     - 31.9 ps
      - 1,092
-     - 70.3 ps
-     - 1.1 ps
+     - 55.3 ps
+     - 1.4 ps
      - 84
 
 The Liberty view also gives the insertion delay of each clock from its pin to
-the registers, tiles included, as its clock-tree arcs. Their range at a clock
-transition of 0 ps is listed below (build of commit 7380abd, ``make
-cluster-views``).
+the registers, tiles included, as its clock-tree arcs. Their range at the
+tables' first clock transition is listed below (run 11, the committed views
+of commit ``69188f3``).
 
 .. list-table::
    :header-rows: 1
@@ -240,23 +241,23 @@ cluster-views``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 537 to 689 ps
-     - 102 to 125 ps
-     - 173 and 230 ps
+     - 659 to 861 ps
+     - 73 to 90 ps
+     - 184 and 253 ps
    * - TT
-     - 386 to 511 ps
-     - 74 to 86 ps
-     - 113 and 161 ps
+     - 460 to 620 ps
+     - 54 to 63 ps
+     - 125 and 176 ps
    * - FF
-     - 296 to 407 ps
-     - 58 to 65 ps
-     - 84 and 121 ps
+     - 348 to 495 ps
+     - 43 to 49 ps
+     - 112 and 144 ps
 
 6. What the die must hold
 =========================
 
-The cluster was closed and signed off under the conditions below, and the
-die must keep to them.
+The cluster is laid out and timed under the conditions below (it is not yet
+signed off, section 1), and the die must keep to them.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +270,7 @@ die must keep to them.
        and never a transition above 320 ps at a pin (the view's limit)
    * - Output load
      - At most 5 fF at every output. The view allows more (23 fF and up), but
-       the budgets were met at 5 fF.
+       the budgets were timed at 5 fF.
    * - Clock arrival
      - Registers of the router and the memory fabric clocked at the mean
        arrival of section 5, within the port skew
@@ -281,8 +282,8 @@ die must keep to them.
    * - Shift mode
      - ``scan_en`` and ``test_mode`` high, both clocks at 100 MHz
    * - Supplies
-     - The nominal supply at every bump of section 7, both rails, since the
-       whole drop limit is taken inside the cluster
+     - The nominal supply at every bump of section 7, both rails; the
+       cluster and the tile take 2.58% of the 3% drop limit (section 7)
 
 7. Power
 ========
@@ -313,20 +314,20 @@ own network ends at the bumps and takes none of it.
      - Run
    * - ``mxu_tile``
      - 0.3%
-     - 0.20% (1.28 mV)
-     - run 05, commit ``685fc54``
+     - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
+     - run 11, commit ``69188f3``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 4.12% on ``VDD``, 4.03% on ``VSS``
-     - run 09, commit ``9f2a540``
+     - 1.864% on ``VDD`` (11.7 mV), 1.809% on ``VSS``
+     - run 11, commit ``69188f3``
    * - Sum, at 1.25 times full load
      - 3%
-     - 5.38% on ``VDD``, 5.30% on ``VSS``
-     - ``make check-ir-sum`` on run 09
+     - 2.58% on ``VDD``, 2.50% on ``VSS``
+     - ``make check-ir-sum`` on run 11
 
-The cluster's grid misses its share, in the front and south bands, so the
-sum is over the limit. Power at SS over the workload run's vector phase is
-568.8 mW (run 09), of which each tile takes 91.1 mW.
+Both levels keep to their shares and the sum to its limit. Power at SS over
+the workload run's vector phase is 568.5 mW (run 11), of which each tile
+takes 91.1 mW.
 
 8. Scan
 =======
@@ -414,8 +415,8 @@ written from. Each input then arrives at its clock's edge and each output
 carries 5 fF, and the view's tables are read at the same transition and
 load. The worst figure of each group of ports (the name up to its first
 underscore) is compared, and a group fails where the two differ by more than
-5 ps. The largest difference of each kind is listed below (build of commit
-7380abd, view minus flat).
+5 ps. The largest difference of each kind is listed below (run 11, build of
+commit ``69188f3``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -426,26 +427,27 @@ underscore) is compared, and a group fails where the two differ by more than
      - TT
      - FF
    * - Setup at the inputs
-     - +0.5 ps
-     - +0.5 ps
+     - +0.4 ps
      - +0.1 ps
+     - 0.0 ps
    * - Hold at the inputs
-     - +0.1 ps
+     - +0.2 ps
      - +0.1 ps
      - +0.1 ps
    * - Latest clock-to-output
-     - -3.4 ps (``scan_out[8]``)
-     - -2.4 ps (``scan_out[8]``)
-     - -1.8 ps (``scan_out[8]``)
+     - -25.6 ps (``res_data``)
+     - -19.5 ps (``res_data``)
+     - -13.9 ps (``res_data``)
    * - Earliest clock-to-output
-     - -6.9 ps (``res_data``)
-     - -5.0 ps (``res_data``)
-     - -3.9 ps (``res_data``)
+     - -9.1 ps (``scan_out[8]``)
+     - -5.8 ps (``res_valid``)
+     - -4.6 ps (``res_valid``)
 
-The check fails at SS and TT on the earliest clock-to-output of the result
-group. The view gives ``res_data[3]`` 6.9 ps earlier than flat timing at SS,
-and at 11.52 fF, one of its tables' own load points, it is still 6.3 ps
-early, so the error lies in the view's early arc rather than in the reading of
-its tables. The error is on the safe side for hold at the die's result
-registers and costs up to 7 ps of their hold margin. Every other row agrees
-within 4.2 ps.
+The check fails on 13 of its 78 rows, all of them clock-to-output: the
+latest arrival of ``res_data`` at every corner, and ``act_ready``,
+``res_valid`` and ``scan_out[8]`` at SS and TT. The view gives each output
+earlier than flat timing, which is on the unsafe side for setup at the die's
+registers that take ``res_data`` (up to 25.6 ps at SS) and on the safe side
+for their hold. Until the view is mended, the die should time the result
+outputs with that much added, or time the cluster flat. Setup and hold at
+every input group agree within 0.4 ps.

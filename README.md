@@ -13,16 +13,17 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 ![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
 **Status: not signed off.** The tile is routed to GDS, and its sign-off run
-on commit `003a282` passes every check but the outline goals, whose figure
-names the sign-off command does not measure (SIGNOFF OPEN, a 'tool:' row in
-`signoff/pending`). Its earlier SIGNOFF PASS (runs 05 and 09) did not clear
-DRC rule M4.W.3, which the cluster's run found inside the tiles; the tile's
-grid now draws none (run 10). The cluster is routed to GDS with no router
-violation and misses setup by 298.9 ps at SS in the flow (run 10); its last
-complete sign-off run (run 09) failed on setup, static drop, hop slews and
-that DRC rule. Each open item stands in `signoff/pending` with its cause.
-The RTL of both levels is frozen (Sadachbia-MXU Specification, section 15),
-with the changes listed there.
+on the build of commit `69188f3` passes every check but the outline goals,
+whose figure names the sign-off command does not measure (SIGNOFF OPEN, a
+'tool:' row in `signoff/pending`, tried again with the command's version
+1.6d). The cluster is routed to GDS with no router violation, and its
+sign-off run (run 11, `69188f3`, SIGNOFF OPEN) passes DRC with the tiles merged
+(the tile grid's M4.W.3 fault of run 09 is gone), LVS, static drop, power,
+equivalence, the bench, coverage and mutants, but misses setup at SS by 59.8
+ps on 328 ends and hold at FF by 5.6 ps on 58 ends, all at or behind the
+input ports, and has 11 pins over the slew limit. Each open item stands in
+`signoff/pending` with its cause. The RTL of both levels is frozen
+(Sadachbia-MXU Specification, section 15), with the changes listed there.
 
 ## Targets and results
 
@@ -31,25 +32,25 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster -298.9 ps in the flow (-398.8 ps at sign-off in run 09) | run 10 `003a282`, `fbe6db3`; run 09 `9f2a540` |
-| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +0.2 ps in the flow (met at sign-off in run 09) | runs 09 and 10 |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup -397.7 ps (the cluster's own worst path); hold +6.3 ps, inside the tiles; not repeated on run 10 | run 09, `9f2a540` |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster -59.8 ps at sign-off on 328 ends (-55.4 ps in the flow; -298.9 ps in run 10) | run 11, `69188f3` |
+| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster -5.6 ps at sign-off on 58 ends at the weight port (0.0 ps in the flow) | run 11, `69188f3` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup -55.4 ps (the cluster's own port paths); hold 0.0 ps at FF (`make check-flat-timing`) | run 11, `69188f3` |
 | Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | runs 05 and 09 |
-| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes | run 09 |
-| SLVT share | at most 32% of cells | tile 0%, cluster 8.7% | runs 05 and 09 |
-| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | tile 0.197% (VDD) and 0.192% (VSS) at full load; cluster 1.39% per rail at full load on a routed run of the new grid (4.12% and 4.03% in run 09); the sum at 1.25 times full load was 5.38% and 5.30% in run 09 and is not yet measured again | runs 09 and 10 |
-| Idle standard-cell power | at most 15% of full load | 8.0% (14.5 of 181.4 mW) | run 09, `5d605b8` |
-| Power with three tiles masked | at most 62% of full load | 56.2% (102.0 of 181.4 mW) | run 09, `5d605b8` |
+| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes; port registers within 32.7 ps of their mean clock arrival at SS (limit 33.3 ps) | run 11 |
+| SLVT share | at most 32% of cells | tile 0%, cluster 8.5% | runs 05 and 11 |
+| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.864% and 1.809%; sum at 1.25 times full load 2.58% and 2.50% (`make check-ir-sum`) | run 11, `69188f3` |
+| Idle standard-cell power | at most 15% of full load | 8.0% (14.4 of 181.2 mW) | run 11, `69188f3` |
+| Power with three tiles masked | at most 62% of full load | 56.1% (101.6 of 181.2 mW) | run 11, `69188f3` |
 | Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
 | Top channels | at most 12 um | 12.0 um widest | runs 04 and 09 |
 | Die outline | L, router's quarter to the northeast | 125,210.5 um2; box 347.976 by 479.79 um, notch above x 173.988 um and y 239.86 um | runs 04 and 09 |
-| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 09 |
+| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 11 |
 | Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
-| Cells | tile 90,000, top 60,000 planned | tile 38,877, top 25,635 synthesized | runs 01 and 09 |
-| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 09 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 (one proved equivalent) with the second bench; the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 10 |
-| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster box 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 10 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster not passed (setup and slew in the flow, no complete run on run 10's database) | runs 09 and 10, `003a282` and `fbe6db3` |
+| Cells | tile 90,000, top 60,000 planned | tile 38,870, top 25,702 synthesized (38,853 placed at the top, 257,197 over both levels) | run 11 |
+| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 11 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 11 |
+| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster SIGNOFF OPEN, 27 checks passed, open on setup, hold and slew at the input ports, the tile level and the outline goals | run 11, `69188f3` |
 
 The power ratios come from the testbench's workload, idle and masked runs
 simulated on the routed netlists of both levels, each over the window that
