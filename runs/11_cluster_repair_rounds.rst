@@ -172,6 +172,15 @@ enables them, and setup ended at -108.9 ps (TNS -7.1 ns, hold +0.1 ps). The
 RTL change was not taken; the output register belongs beside the result
 pins, which is a floorplan change.
 
+A last trial on the flow of ``69188f3`` gave the output register's single
+clock gate a placement region beside ``res_ready`` at the floorplan. The
+regions only seed global placement and are taken off after it, and the gate
+went back towards its registers: ``res_ready`` to its enable still missed by
+72.7 ps, the placement moved elsewhere (the gather's corner valid register
+then missed by 102.2 ps), and setup ended at -73.1 ps (TNS -3.8 ns, hold
++8.6 ps). Not taken; the gate needs a fixed place, or the output register a
+region that stays.
+
 4. Estimates against extraction
 ===============================
 
