@@ -13,7 +13,8 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 ![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
 **Status: not signed off.** The tile is routed to GDS, and its sign-off run
-on the build of commit `69188f3` passes every check but the outline goals,
+on the build of commit `10c771c` (the tile has not changed since) passes
+every check but the outline goals,
 whose figure names the sign-off command does not measure (SIGNOFF OPEN, a
 'tool:' row in `signoff/pending`, tried again with the command's version
 1.6d). The cluster is routed to GDS with no router violation, and its
