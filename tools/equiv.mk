@@ -4,6 +4,7 @@
 
 EQUIV_REFERENCE := $(SYNTH) ref
 EQUIV_NETLIST   := scripts/equiv_netlist.tcl
+EQUIV_SCRIPTS   := $(EQUIV_NETLIST) scripts/merge_gate_copies.tcl
 
 # A proof that runs out of time or memory ends without an answer, which fails
 # the target like a difference does.
@@ -62,8 +63,8 @@ $(EQUIV_DIR_$(1))/equivalent.txt: $(EQUIV_DIR_$(1))/inputs.sha256
 	@grep -h 'Verdict:' $$(@D)/eqcheck.out | sed 's/^.*Verdict: //' > $$@
 	@cat $$@
 
-$(EQUIV_DIR_$(1))/inputs.sha256: $(2) $(3) $(EQUIV_NETLIST) FORCE
-	$$(call stamp,$(2) $(3) $(EQUIV_NETLIST),$$(call equiv_job,$(1),$(5),$(6),$(7),$(8)) $(4))
+$(EQUIV_DIR_$(1))/inputs.sha256: $(2) $(3) $(EQUIV_SCRIPTS) FORCE
+	$$(call stamp,$(2) $(3) $(EQUIV_SCRIPTS),$$(call equiv_job,$(1),$(5),$(6),$(7),$(8)) $(4))
 endef
 
 # ------------------------------------------------------------------------------

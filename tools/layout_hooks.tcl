@@ -27,9 +27,14 @@ proc layout_clock_tree {max_slew} {
     clock_tree_synthesis -max_slew $max_slew
 }
 
-# The tree builder spends skew on timing unless it is bounded.
-proc layout_clock_tree_bounded {max_slew max_skew} {
-    clock_tree_synthesis -max_slew $max_slew -max_skew $max_skew
+# The tree builder spends skew on timing unless it is bounded. It is built
+# from the given buffers, with the given cell at its root, and may copy the
+# integrated clock gates, so that each copy stands among the registers that
+# it drives: a gate whose registers lie apart is then no longer clocked a
+# whole subtree before them, which its enable paid for (run 12).
+proc layout_clock_tree_bounded {max_slew max_skew buffers root} {
+    clock_tree_synthesis -max_slew $max_slew -max_skew $max_skew -buf_list $buffers -root_buf $root \
+        -clone_clock_gates
 }
 
 # Keeps nets on a range of layers through global and detailed routing
@@ -59,12 +64,15 @@ proc layout_route_time_limit {seconds} {
 # the default threshold of gain undid rounds that mended every slew miss and
 # hold and took 80 ps of setup (run 11). The rounds leave out the router's own
 # cures against crosstalk, which no limit asks for: on the routed cluster they
-# took 3,000 buffers and 90 ps of setup (run 10).
-proc layout_routed_repair {rules hold_margin route_args rounds} {
+# took 3,000 buffers and 90 ps of setup (run 10). Their slew repair keeps a
+# tenth of each limit in hand, since sign-off read long wires' slews up to 17%
+# over this extraction (run 12), and the caller may ask for setup slack in
+# hand.
+proc layout_routed_repair {rules hold_margin route_args rounds {setup_margin 0}} {
     set_signoff_parts -noise_cures 0
-    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -all_gains \
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
         -extract_args [list -ext_model_file $rules] -route_args $route_args \
-        -design_args [list -case_ports]
+        -design_args [list -case_ports -slew_margin 10]
 }
 
 # Setup repair on a placement that may copy a late register whose loads lie
