@@ -112,8 +112,8 @@ TB_INCLUDE    = $(call design_list,d["bench"]["inc"])
 TB_TOP        = $(call design_list,[d["bench"]["top"]])
 TB_QUICK     := +test=apb +seed=1
 
-.PHONY: test test-model test-checks test-bench
-test: test-model test-checks test-bench
+.PHONY: test test-model test-checks test-netlist-scripts test-bench
+test: test-model test-checks test-netlist-scripts test-bench
 
 test-model:
 	@test -d model/tests || { echo "test: model/tests is missing"; exit 1; }
@@ -123,6 +123,10 @@ test-model:
 test-checks:
 	@test -d scripts/tests || { echo "test: scripts/tests is missing"; exit 1; }
 	python3 -m pytest -q scripts/tests
+
+# The layout-side netlist scripts, on good and bad cases of tests/cases/
+test-netlist-scripts:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(RUN_LAYOUT) scripts/tests/merge_gate_copies_test.tcl
 
 test-bench:
 	@test -f design.json || { echo "test: design.json is missing"; exit 1; }

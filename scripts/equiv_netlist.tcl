@@ -6,6 +6,15 @@ read_db $::env(EQUIV_DB)
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Copies of clock gates
+# ------------------------------------------------------------------------------
+# The check pairs clock gates by name and cannot pair the copies that the tree
+# builder makes, so each copy is merged back into its gate, once its inputs
+# are shown to be the gate's (merge_gate_copies.tcl).
+source [file dirname [info script]]/merge_gate_copies.tcl
+puts "equiv_netlist: [merge_gate_copies $block] copies of clock gates merged into their gates"
+
+# ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
 # Taps, end caps, fill and decaps have no signal pins and no Liberty view.

@@ -16,9 +16,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # tree paths, and the tree builder balances the top's registers against that,
 # so they come out later than the tile pins. A latency set on the tile pins in
 # the constraints would be ignored. The APB clock gets a small tree of its own.
+#
+# The tree is built of SLVT buffers. With the builder's own choice (RVT) the
+# top's registers sat 757 ps after the clock pin at SS and 427 ps at FF (run
+# 11), and the 5% derates on the parts of the tree that a path's two ends do
+# not share cost it 0.1 times that: a port path, whose reference register
+# shares nothing with its capture register, lost 75 ps of setup at SS and
+# needed 43 ps more hold at FF. SLVT buffers are also slowed less at SS, so
+# hold delay at FF costs less setup at SS.
 set clock_slew 60
 set clock_skew 30
-layout_clock_tree_bounded $clock_slew $clock_skew
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+layout_clock_tree_bounded $clock_slew $clock_skew $clock_buffers BUFx24_ASAP7_75t_SL
 report_cts -out_file $output/clock_tree.txt
 
 # ------------------------------------------------------------------------------
@@ -112,17 +122,39 @@ proc gate_named {pattern} {
     error "clock tree: no clock gate is named $pattern"
 }
 
+# A clock gate and the copies that the tree builder made of it, each of which
+# drives its own share of the gate's registers. A copy's name is the gate's,
+# with dots and brackets as underscores, behind clone_N_.
+proc gate_family {pattern} {
+    set gate [gate_named $pattern]
+    set flat [regsub -all {[.\[\]]} [string map {\\ {}} [$gate getName]] _]
+    set family [list $gate]
+    foreach inst [$::block getInsts] {
+        if {[regexp "^clone_\\d+_[string map {[ \\[ ] \\]} $flat]\$" [$inst getName]]} { lappend family $inst }
+    }
+    return $family
+}
+
+proc family_sinks {family} {
+    set sinks {}
+    foreach gate $family { lappend sinks {*}[gated_sinks $gate] }
+    return $sinks
+}
+
 set branch_lead 40.0
 set branches [open $output/clock_branches.txt w]
 puts $branches [format "%-28s %10s %10s %10s %8s" gate hub_ps before_ps after_ps buffers]
 foreach {unit hub_gate} {u_bcast u_cg_hub u_wload u_cg_main} {
-    set hub_mean [mean_arrival [gated_sinks [gate_named $unit.$hub_gate.u_icg]]]
+    set hub_mean [mean_arrival [family_sinks [gate_family $unit.$hub_gate.u_icg]]]
     foreach index {0 1 2 3 4 5} {
-        set gate   [gate_named "$unit.g_branch\\\[$index\\\].u_cg_branch.u_icg"]
-        set sinks  [gated_sinks $gate]
-        set result [delay_clock_pin $gate CLK [string trimleft $unit u_]_branch$index \
-                        [list mean_arrival $sinks] [expr {$hub_mean + $branch_lead}]]
-        puts $branches [format "%-28s %10.1f %10.1f %10.1f %8d" $unit.g_branch\[$index\] $hub_mean {*}$result]
+        set copy 0
+        foreach gate [gate_family "$unit.g_branch\\\[$index\\\].u_cg_branch.u_icg"] {
+            set sinks  [gated_sinks $gate]
+            set result [delay_clock_pin $gate CLK [string trimleft $unit u_]_branch${index}_$copy \
+                            [list mean_arrival $sinks] [expr {$hub_mean + $branch_lead}]]
+            puts $branches [format "%-28s %10.1f %10.1f %10.1f %8d" $unit.g_branch\[$index\]/$copy $hub_mean {*}$result]
+            incr copy
+        }
     }
 }
 close $branches
@@ -157,10 +189,10 @@ foreach index {0 1 2 3 4 5} {
 # long hops whose wires the router lays round the tiles. The first pass may
 # copy a late register and share its loads out by place.
 estimate_parasitics -placement
-layout_repair_design 25
+repair_electrical 25
 layout_repair_setup_copies 120
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 120
-layout_repair_design 25
+repair_electrical 25
 detailed_placement
 global_connect
 check_placement -verbose

@@ -13,7 +13,7 @@ improve_placement
 # stage).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 120
-layout_repair_design 25
+repair_electrical 25
 detailed_placement
 global_connect
 check_placement -verbose

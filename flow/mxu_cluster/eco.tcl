@@ -38,8 +38,26 @@ set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
 set_false_path -setup -to [get_pins */SI]
-layout_routed_repair $rules $::env(HOLD_MARGIN) $route_args $::env(ECO_ROUNDS)
+#
+# The rounds keep 6 ps of setup in hand: sign-off read the worst ends up to
+# 5 ps below the flow's own extraction (run 12).
+layout_routed_repair $rules $::env(HOLD_MARGIN) $route_args $::env(ECO_ROUNDS) 6
 set_case_analysis 0 $scan_enable
+
+# The test mode stays held through the rounds, and the timer gives a net
+# under case analysis a slew of its own, not its wire's: 0.29 ns held against
+# 0.37 ns free at tile 5's pin (run 12). Once the rounds are done, the nets
+# are repaired for slew with the test mode free, which finds only the test
+# mode's, and the new cells are placed and routed.
+set test_mode [get_ports test_mode]
+unset_case_analysis $test_mode
+layout_extract $rules
+global_route -start_incremental
+layout_repair_design 10
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args
+set_case_analysis 0 $test_mode
 global_connect
 layout_extract $rules
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \

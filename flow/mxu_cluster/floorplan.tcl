@@ -484,7 +484,11 @@ foreach group [$block getGroups] {
 # Each bit gets a buffer at both ends of its hop, straight above each other,
 # fixed through global placement, and the wire between them is kept as it
 # is, so that no repair buffer pulls it back into the spine. Each set of hops
-# takes its own three rows in a channel.
+# takes its own three rows in a channel. The two sets that cross two tiles
+# (the FIFO's high half down over tiles 4 and 1, and its output up over them)
+# get a third buffer in the channel between, on the rows that the other sets
+# leave there: with two buffers, sign-off read 0.34 to 0.35 ns of slew at the
+# far end of 230 um, against 0.32 ns (run 11).
 set hop_cell BUFx4f_ASAP7_75t_R
 set hop_rows 3
 
@@ -567,8 +571,9 @@ proc fix_at {buffer place} {
     $inst setPlacementStatus FIRM
 }
 
-# A hop towards given load pins, or towards the ports of a net without them
-proc hop {name net loads from to} {
+# A hop towards given load pins, or towards the ports of a net without them.
+# With a middle place, a third buffer there halves the wire of the hop.
+proc hop {name net loads from to {middle {}}} {
     if {[llength $loads]} {
         set low [insert_buffer -buffer_cell $::hop_cell -load_pins [get_pins $loads] \
                      -buffer_name ${name}_low -net_name ${name}_low]
@@ -576,21 +581,35 @@ proc hop {name net loads from to} {
         set low [insert_buffer -buffer_cell $::hop_cell -net [get_nets [$net getName]] \
                      -buffer_name ${name}_low -net_name ${name}_low]
     }
-    set high [insert_buffer -buffer_cell $::hop_cell -load_pins [get_pins [get_full_name $low]/A] \
+    set buffers [list $low]
+    set next $low
+    if {[llength $middle]} {
+        set mid [insert_buffer -buffer_cell $::hop_cell -load_pins [get_pins [get_full_name $low]/A] \
+                     -buffer_name ${name}_mid -net_name ${name}_mid]
+        fix_at $mid $middle
+        lappend buffers $mid
+        set next $mid
+    }
+    set high [insert_buffer -buffer_cell $::hop_cell -load_pins [get_pins [get_full_name $next]/A] \
                   -buffer_name ${name}_high -net_name ${name}_high]
     fix_at $low $to
     fix_at $high $from
-    set_dont_touch [list $low $high]
-    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $low]/A]]
+    lappend buffers $high
+    set_dont_touch $buffers
+    foreach buffer [lrange $buffers 0 end-1] {
+        set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+    }
 }
 
-proc hop_set {name pairs span from_low from_band to_low to_band} {
+proc hop_set {name pairs span from_low from_band to_low to_band {middle_low {}} {middle_band 0}} {
     lassign $span x x_end
     set n [dict size $pairs]
     set k 0
     dict for {net loads} $pairs {
+        set middle {}
+        if {$middle_low ne ""} { set middle [hop_place $x $x_end $middle_low $middle_band $k $n] }
         hop hop_${name}_$k $net $loads [hop_place $x $x_end $from_low $from_band $k $n] \
-            [hop_place $x $x_end $to_low $to_band $k $n]
+            [hop_place $x $x_end $to_low $to_band $k $n] $middle
         incr k
     }
     puts "hops: $k $name"
@@ -611,10 +630,12 @@ hop_set south  [shared_inputs {0 2}]               [list [expr {$tile3_x + 4.0}]
 hop_set tile5  [crossing_inputs stage3 chain45]    $near_mouth $upper_channel 0 $fifo_channel 0
 hop_set lower  [crossing_inputs chain02 chain13]   $near_mouth $south_band 0 $chain_channel 3
 hop_set result [crossing_inputs chain13 fifo_low]  $near_mouth $chain_channel 0 $fifo_channel 1
-hop_set merge  [crossing_inputs chain45hi fifo_high] $far_mouth $upper_channel 2 $chain_channel 1
+hop_set merge  [crossing_inputs chain45hi fifo_high] $far_mouth $upper_channel 2 $chain_channel 1 \
+    $fifo_channel 0
 set outputs {}
 foreach net [output_nets fifo_high] { dict set outputs $net {} }
-hop_set output $outputs                            $far_mouth  $chain_channel 2 $upper_channel 1
+hop_set output $outputs                            $far_mouth  $chain_channel 2 $upper_channel 1 \
+    $fifo_channel 1
 
 set unplaced [lmap term [$block getBTerms] {
     if {[$term getFirstPinPlacementStatus] ne "NONE"} continue

@@ -70,6 +70,21 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 layout_stage_settings $stage
 
 # ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+# The timer gives a net under case analysis a slew of its own, not that of
+# its wire: the test mode's net to tile 5 read 0.29 ns held and 0.43 ns free,
+# as sign-off reads it (run 12). The test pins are therefore let free while
+# slew, load and fanout are repaired, and held again after. The margin is in
+# percent of each slew limit.
+proc repair_electrical {slew_margin} {
+    set test_pins [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_pins
+    layout_repair_design $slew_margin
+    set_case_analysis 0 $test_pins
+}
+
+# ------------------------------------------------------------------------------
 # Stage results
 # ------------------------------------------------------------------------------
 proc save_stage {} {

@@ -19,6 +19,35 @@ foreach net [[ord::get_db_block] getNets] {
 layout_net_layers [get_nets $clock_nets] M5-M7
 
 # ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+# The test mode reaches the six tiles' pins and a few gates as one net of
+# 420 um up the spine from its pin on the south edge. The repair before
+# routing reads it on the estimates' M4 to M7 and leaves it as it is, and the
+# router laid it on M2 and M3, where sign-off read a slew of 0.39 ns at tile
+# 5's pin (limit 0.32 ns, run 12). Its net, and any buffers' nets behind it,
+# are kept on M5 to M7, as the clock nets are.
+proc buffer_tree_nets {port} {
+    set nets [list [[ord::get_db_block] findNet $port]]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found [$net getName]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $found
+}
+set test_nets [buffer_tree_nets test_mode]
+puts "global route: [llength $test_nets] nets of the test mode on M5 to M7"
+layout_net_layers [get_nets $test_nets] M5-M7
+
+# ------------------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------------------
 # Overflow is reported, not fatal. The summary carries it, and CI fails on it
