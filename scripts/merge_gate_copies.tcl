@@ -11,9 +11,13 @@
 # each input is traced back through buffers and inverters, counting the
 # inverters, to the first net that another kind of cell or a port drives, and
 # the copy's and the gate's must end on the same net with the same count,
-# even or odd. A copy without its gate, a copy or gate that is no clock gate
-# (ICGx, of any size or threshold voltage), an input from another source, or
-# a gated clock that leaves the block is an error, and nothing is merged.
+# even or odd. Where repair has copied the logic before an enable, the two
+# nets may differ: their drivers must then be logic cells of the same kind
+# (the same name but for size and threshold voltage, never a register) whose
+# inputs, pin by pin, meet the same test, down to three cells deep. A copy
+# without its gate, a copy or gate that is no clock gate (ICGx), an input
+# from another source, or a gated clock that leaves the block is an error,
+# and nothing is merged.
 
 # The net and the inverter count, modulo 2, at which an input's buffer chain
 # begins. A chain that begins at a copy of another gate counts as beginning at
@@ -39,6 +43,41 @@ proc input_source {term gates} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
     list $net $odd
+}
+
+# The kind of a cell: its name without drive strength and threshold voltage
+proc cell_kind {master} {
+    if {[regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master -> kind]} { return $kind }
+    return $master
+}
+
+# Whether two inputs come from the same source, or from copies of the same
+# logic cells, up to depth cells back
+proc same_source {one two gates depth} {
+    lassign [input_source $one $gates] net_one odd_one
+    lassign [input_source $two $gates] net_two odd_two
+    if {$odd_one != $odd_two || $net_one eq "NULL" || $net_two eq "NULL"} { return 0 }
+    if {$net_one eq $net_two} { return 1 }
+    if {$depth <= 0} { return 0 }
+    set drivers {}
+    foreach net [list $net_one $net_two] {
+        set driver ""
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+        if {$driver eq ""} { return 0 }
+        lappend drivers $driver
+    }
+    lassign $drivers driver_one driver_two
+    set cell_one [[$driver_one getInst] getMaster]
+    set cell_two [[$driver_two getInst] getMaster]
+    if {[cell_kind [$cell_one getName]] ne [cell_kind [$cell_two getName]]} { return 0 }
+    if {[$cell_one isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$cell_one getName]]} { return 0 }
+    if {[[$driver_one getMTerm] getName] ne [[$driver_two getMTerm] getName]} { return 0 }
+    foreach term [[$driver_one getInst] getITerms] {
+        if {![$term isInputSignal]} continue
+        set other [[$driver_two getInst] findITerm [[$term getMTerm] getName]]
+        if {$other eq "NULL" || ![same_source $term $other $gates [expr {$depth - 1}]]} { return 0 }
+    }
+    return 1
 }
 
 proc flat_name {name} {
@@ -72,7 +111,7 @@ proc merge_gate_copies {block} {
                 if {$own eq "NULL" || $twin eq "NULL"} { error "merge_gate_copies: [$inst getName]/$pin or its gate's is unconnected" }
                 if {[llength [$own getBTerms]]} { error "merge_gate_copies: [$inst getName]/$pin drives a port" }
                 lappend output $own $twin
-            } elseif {$own eq "NULL" || [input_source $term $gates] ne [input_source [$gate findITerm $pin] $gates]} {
+            } elseif {$own eq "NULL" || ![same_source $term [$gate findITerm $pin] $gates 3]} {
                 error "merge_gate_copies: [$inst getName]/$pin does not come from its gate's source"
             }
         }

@@ -2,10 +2,11 @@
 # merge_gate_copies_test.tcl  -  the merge of clock-gate copies on two cases
 # ==============================================================================
 # tests/cases/gate_copies/good.v holds a gate and two copies of it, whose
-# clock and enable come through buffers and an inverter pair: both copies must
-# go, with all six registers on the gate's clock. bad_enable.v has one copy's
-# enable through a single inverter: the merge must refuse it and change
-# nothing.
+# clock and enable come through buffers, an inverter pair and a copy of the
+# gate's OR: both copies must go, with all six registers on the gate's clock.
+# In bad_enable.v one copy's enable comes through a single inverter, and in
+# bad_copy.v the copied OR takes another input: the merge must refuse both
+# and change nothing.
 
 source [file dirname [info script]]/../merge_gate_copies.tcl
 set cases [file dirname [info script]]/../../tests/cases/gate_copies
@@ -31,11 +32,13 @@ foreach inst [$block getInsts] {
 }
 puts "merge_gate_copies_test: good.v, 2 copies merged"
 
-set block [load_case bad_enable]
-if {![catch {merge_gate_copies $block} message]} { error "merge_gate_copies_test: bad_enable.v was merged" }
-if {![string match "*clone_2_u_a_u_icg/ENA does not come from its gate's source*" $message]} {
-    error "merge_gate_copies_test: bad_enable.v failed for another reason: $message"
+foreach {name pin} {bad_enable clone_1_u_a_u_icg/ENA bad_copy clone_2_u_a_u_icg/ENA} {
+    set block [load_case $name]
+    if {![catch {merge_gate_copies $block} message]} { error "merge_gate_copies_test: $name.v was merged" }
+    if {![string match "*$pin does not come from its gate's source*" $message]} {
+        error "merge_gate_copies_test: $name.v failed for another reason: $message"
+    }
+    set left [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clone_*]]
+    if {$left != 2} { error "merge_gate_copies_test: $name.v lost copies while refused" }
+    puts "merge_gate_copies_test: $name.v refused ($message)"
 }
-set left [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clone_*]]
-if {$left != 2} { error "merge_gate_copies_test: bad_enable.v lost copies while refused" }
-puts "merge_gate_copies_test: bad_enable.v refused ($message)"
