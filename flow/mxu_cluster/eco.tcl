@@ -47,13 +47,32 @@ set_case_analysis 0 $scan_enable
 # The test mode stays held through the rounds, and the timer gives a net
 # under case analysis a slew of its own, not its wire's: 0.29 ns held against
 # 0.37 ns free at tile 5's pin (run 12). Once the rounds are done, the nets
-# are repaired for slew with the test mode free, which finds only the test
-# mode's, and the new cells are placed and routed.
+# are repaired for slew with the test mode free, slow clock leaves are sized
+# up, and the new cells are placed and routed.
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 layout_extract $rules
 global_route -start_incremental
 layout_repair_design 10
+
+# Sign-off holds the registers' clock pins to 60 ps of slew at TT, which the
+# flow does not time. At SS the same pins read 1.13 times their TT slew
+# (68.4 against 60.4 ps at the worst, a leaf of 100 um, run 12), so a leaf
+# buffer whose registers read over 66 ps at SS is given the next larger size.
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= 66.0 && [get_property $pin slew_max_fall] <= 66.0} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set slow_leaves [get_full_name [get_cells -of_objects $driver]] 1
+}
+foreach leaf [dict keys $slow_leaves] {
+    set size [lsearch $leaf_sizes [get_property [get_cells $leaf] ref_name]]
+    if {$size < 0 || $size == [llength $leaf_sizes] - 1} { error "eco: clock leaf $leaf has no larger size" }
+    replace_cell [get_cells $leaf] [lindex $leaf_sizes [expr {$size + 1}]]
+    puts "eco: clock leaf $leaf to [lindex $leaf_sizes [expr {$size + 1}]]"
+}
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
