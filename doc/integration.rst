@@ -18,9 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 11 (commit ``69188f3``), and the cluster's own sign-off
-misses setup by 59.8 ps and hold by 5.6 ps at its input ports and has 11
-pins over the slew limit, as run 11 records. Figures
+databases of run 12 (commit ``9e770d2``). The cluster's own sign-off passes
+its timing checks there, setup by 1.0 ps and hold by 1.1 ps, and is open
+only on its outline goals, which the sign-off command does not measure
+under their names, and on the tile's level, open for the same reason, as
+run 12 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -191,7 +193,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 11, commit ``69188f3``). The limit on the spread is 5% of the
+record (run 12, commit ``9e770d2``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -206,31 +208,31 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 756.6 ps
-     - 32.7 ps
+     - 508.2 ps
+     - 11.4 ps
      - 1,092
-     - 99.7 ps
-     - 2.0 ps
+     - 72.5 ps
+     - 0.6 ps
      - 84
    * - TT
-     - 547.8 ps
-     - 32.5 ps
+     - 404.1 ps
+     - 13.1 ps
      - 1,092
-     - 71.2 ps
-     - 1.0 ps
+     - 54.5 ps
+     - 0.6 ps
      - 84
    * - FF
-     - 426.8 ps
-     - 31.9 ps
+     - 348.7 ps
+     - 14.4 ps
      - 1,092
-     - 55.3 ps
-     - 1.4 ps
+     - 45.8 ps
+     - 0.7 ps
      - 84
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 11, the committed views
-of commit ``69188f3``).
+tables' first clock transition is listed below (run 12, the committed views
+of commit ``9e770d2``).
 
 .. list-table::
    :header-rows: 1
@@ -241,17 +243,17 @@ of commit ``69188f3``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 659 to 861 ps
-     - 73 to 90 ps
-     - 184 and 253 ps
+     - 457 to 590 ps
+     - 49 to 57 ps
+     - 157 and 237 ps
    * - TT
-     - 460 to 620 ps
-     - 54 to 63 ps
-     - 125 and 176 ps
+     - 343 to 447 ps
+     - 40 to 45 ps
+     - 109 and 164 ps
    * - FF
-     - 348 to 495 ps
-     - 43 to 49 ps
-     - 112 and 144 ps
+     - 279 to 382 ps
+     - 35 to 39 ps
+     - 102 and 137 ps
 
 6. What the die must hold
 =========================
@@ -315,18 +317,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 11, commit ``69188f3``
+     - run 12, build of commit ``5c061aa``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.864% on ``VDD`` (11.7 mV), 1.809% on ``VSS``
-     - run 11, commit ``69188f3``
+     - 1.792% on ``VDD`` (11.3 mV), 1.768% on ``VSS``
+     - run 12, commit ``9e770d2``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.58% on ``VDD``, 2.50% on ``VSS``
-     - ``make check-ir-sum`` on run 11
+     - 2.49% on ``VDD``, 2.45% on ``VSS``
+     - ``make check-ir-sum`` on run 12
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 568.5 mW (run 11), of which each tile
+the workload run's vector phase is 569.8 mW (run 12), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -415,8 +417,8 @@ written from. Each input then arrives at its clock's edge and each output
 carries 5 fF, and the view's tables are read at the same transition and
 load. The worst figure of each group of ports (the name up to its first
 underscore) is compared, and a group fails where the two differ by more than
-5 ps. The largest difference of each kind is listed below (run 11, build of
-commit ``69188f3``, view minus flat).
+5 ps. The largest difference of each kind is listed below (run 12, build of
+commit ``9e770d2``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -427,27 +429,27 @@ commit ``69188f3``, view minus flat).
      - TT
      - FF
    * - Setup at the inputs
-     - +0.4 ps
-     - +0.1 ps
      - 0.0 ps
+     - +0.5 ps
+     - +0.2 ps
    * - Hold at the inputs
      - +0.2 ps
-     - +0.1 ps
-     - +0.1 ps
+     - +0.2 ps
+     - +0.2 ps
    * - Latest clock-to-output
-     - -25.6 ps (``res_data``)
-     - -19.5 ps (``res_data``)
-     - -13.9 ps (``res_data``)
+     - -37.2 ps (``res_data``)
+     - -20.6 ps (``res_data``)
+     - -13.0 ps (``res_data``)
    * - Earliest clock-to-output
-     - -9.1 ps (``scan_out[8]``)
-     - -5.8 ps (``res_valid``)
-     - -4.6 ps (``res_valid``)
+     - -9.5 ps (``act_ready``)
+     - -7.0 ps (``act_ready``)
+     - -5.4 ps (``act_ready``)
 
 The check fails on 13 of its 78 rows, all of them clock-to-output: the
-latest arrival of ``res_data`` at every corner, and ``act_ready``,
-``res_valid`` and ``scan_out[8]`` at SS and TT. The view gives each output
-earlier than flat timing, which is on the unsafe side for setup at the die's
-registers that take ``res_data`` (up to 25.6 ps at SS) and on the safe side
-for their hold. Until the view is mended, the die should time the result
-outputs with that much added, or time the cluster flat. Setup and hold at
-every input group agree within 0.4 ps.
+latest arrival of ``res_data`` and both arrivals of ``act_ready`` at every
+corner, and ``scan_out`` at SS (both clocks) and TT. The view gives each
+output earlier than flat timing, which is on the unsafe side for setup at
+the die's registers that take ``res_data`` (up to 37.2 ps at SS) and on the
+safe side for their hold. Until the view is mended, the die should time the
+result outputs with that much added, or time the cluster flat. Setup and
+hold at every input group agree within 0.5 ps.
