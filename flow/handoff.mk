@@ -143,8 +143,8 @@ $(VIEWS_DIR)/mxu_cluster.%: $(HANDOFF_DIR)/mxu_cluster/mxu_cluster.%
 # The cluster's Liberty view of each corner is compared with the routed
 # cluster timed flat at that corner: both netlists, the tiles' own
 # parasitics on every instance and the cluster's own, from the same
-# constraints as the view. A group of ports fails where the two differ by
-# more than the tolerance.
+# constraints as the view. A port fails where its own figures differ by
+# more than the tolerance, or where it has figures on one side only.
 MODEL_CHECK_DIR       := $(CHECKS_DIR)/liberty_model
 MODEL_CHECK_SCRIPT    := scripts/check_liberty_model.py
 MODEL_CHECK_TOLERANCE := 5

@@ -3,8 +3,9 @@
 # check_liberty_model.py  -  cluster Liberty view against flat timing
 # ==============================================================================
 """Usage: check_liberty_model.py measure --corner C --sdc SDC --load TCL --out FILE --timer COMMAND
+                                      [--load-ff 5] [--slew-ps 0]
        check_liberty_model.py compare --model C=LIB ... --flat C=FIGURES ... [--corners SS TT FF]
-                                      [--tolerance 5]
+                                      [--tolerance 5] [--late-derate 1] [--early-derate 1]
 
 measure times the cluster flat at one corner, with the netlists, libraries
 and parasitics that the FLAT_* variables of the load script name, and writes
@@ -14,18 +15,23 @@ output's load. The constraints give the clocks, case analysis, derates and
 loads. Their port delays and uncertainty are replaced, since the view holds
 neither.
 
-compare reads the Liberty view and the figures of each corner, takes the
-worst figure of each group of ports (the name up to its first underscore) in
-both, and fails where they differ by more than the tolerance in ps, or where
-a group has figures on one side only. The view's tables are read at the
-clock and input transition and the load that the figures were measured at.
-Its clock-to-output arcs are scaled by the late and early cell derates that
-the die's timing applies to them (the flat run has the same derates); its
-setup and hold arcs already hold the derated paths and are read as written.
+compare reads the Liberty view and the figures of each corner, and compares
+each port's figure of every check and clock with its own flat figure. It
+fails where a port differs by more than the tolerance in ps, or where a port
+has figures on one side only. The report gives one row for each group of
+ports (the name up to its first underscore), check, clock and corner, with
+the port that differs most and the group's count of failing ports. The
+view's tables are read at the clock and input transition that the figures
+were measured at. Its delay tables are read at that load plus the output
+pin's own capacitance, which holds the cluster's wire to the pin and which a
+timer adds to the load on the net. Its clock-to-output arcs are scaled by
+the late and early cell derates that the die's timing applies to them (the
+flat run has the same derates); its setup and hold arcs already hold the
+derated paths and are read as written.
 
-exit status: 0 every group agrees, 1 a group differs or is missing on one
-side, 2 a corner, file or figure is missing, a line can't be read or the
-timer fails."""
+exit status: 0 every port agrees, 1 a port differs or has figures on one
+side only, 2 a corner, file or figure is missing, a line can't be read or
+the timer fails."""
 
 import argparse
 import os
@@ -285,6 +291,17 @@ def table_value(path, library, table, point):
     return interpolate(axes[0][0], column, axes[0][1])
 
 
+# A timer adds a driving pin's own capacitance to the load on its net, the
+# transition's own figure where the view gives one.
+def pin_capacitance(path, pin, table_kind):
+    edge = "rise_capacitance" if table_kind == "cell_rise" else "fall_capacitance"
+    value = pin.attributes.get(edge, pin.attributes.get("capacitance", "0"))
+    try:
+        return float(value)
+    except ValueError:
+        raise InputError(f"{path}: pin {pin.args[0]} has the capacitance '{value}'") from None
+
+
 CHECKS = {"setup_rising": "setup", "setup_falling": "setup", "recovery_rising": "setup", "recovery_falling": "setup",
           "hold_rising": "hold", "hold_falling": "hold", "removal_rising": "hold", "removal_falling": "hold"}
 
@@ -295,7 +312,6 @@ def model_figures(path, slew, load):
     if len(cells) != 1:
         raise InputError(f"{path}: one cell expected, found {len(cells)}")
     constraint_point = {"related_pin_transition": slew, "constrained_pin_transition": slew}
-    delay_point = {"input_net_transition": slew, "total_output_net_capacitance": load}
     pins = cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
     figures = {}
     for pin in pins:
@@ -308,7 +324,10 @@ def model_figures(path, slew, load):
                 value = max(table_value(path, library, table, constraint_point) for table in tables) if tables else None
             elif kind == "rising_edge":
                 tables = [table for table in timing.groups if table.kind in ("cell_rise", "cell_fall")]
-                values = [table_value(path, library, table, delay_point) for table in tables]
+                values = [table_value(path, library, table, {"input_net_transition": slew,
+                                                             "total_output_net_capacitance":
+                                                             load + pin_capacitance(path, pin, table.kind)})
+                          for table in tables]
                 if "sdf_cond" in timing.attributes:
                     check, value = "early_output", min(values) if values else None
                 else:
@@ -370,15 +389,21 @@ def port_group(port):
     return re.sub(r"\[\d+\]$", "", port).split("_")[0]
 
 
-def worst_by_group(figures):
-    groups = {}
-    for (check, port, clock), value in figures.items():
-        key = (port_group(port), check, clock)
-        earlier = groups.get(key)
-        later_is_worse = check != "early_output"
-        if earlier is None or (value > earlier[0] if later_is_worse else value < earlier[0]):
-            groups[key] = (value, port)
-    return groups
+def port_rows(corner, model, flat, tolerance):
+    rows = {}
+    for key in sorted(set(model) | set(flat), key=lambda key: key[1]):
+        check, port, clock = key
+        view, measured = model.get(key), flat.get(key)
+        difference = None if view is None or measured is None else view - measured
+        failing = difference is None or abs(difference) > tolerance
+        rows.setdefault((port_group(port), check, clock, corner), []).append(
+            (port, view, measured, difference, failing))
+    return rows
+
+
+# A port with figures on one side only ranks above any difference.
+def worst_port(ports):
+    return max(ports, key=lambda entry: float("inf") if entry[3] is None else abs(entry[3]))
 
 
 def pairs(entries, option):
@@ -400,42 +425,39 @@ def compare(args):
         missing = [corner for corner in args.corners if corner not in models or corner not in flats]
         if missing:
             raise InputError(f"no view or no flat figures of corner {', '.join(missing)}")
-        rows = []
+        rows = {}
         for corner in args.corners:
             flat, slew, load = flat_figures(flats[corner], corner)
             model = model_figures(models[corner], slew, load)
             for key in model:
                 model[key] *= {"late_output": args.late_derate, "early_output": args.early_derate}.get(key[0], 1.0)
-            model_groups = worst_by_group(model)
-            flat_groups = worst_by_group(flat)
-            for key in sorted(set(model_groups) | set(flat_groups)):
-                rows.append((corner, key, model_groups.get(key), flat_groups.get(key)))
+            rows.update(port_rows(corner, model, flat, args.tolerance))
     except InputError as error:
         print(f"liberty model: can't run, {error}")
         return 2
 
     order = {"setup": 0, "hold": 1, "late_output": 2, "early_output": 3}
-    rows.sort(key=lambda row: (row[1][0], order[row[1][1]], row[1][2], args.corners.index(row[0])))
-    print(f"{'group':<6} {'check':<13} {'clock':<8} {'corner':<6} {'view ps':>9} {'flat ps':>9} {'diff ps':>8}  "
-          f"{'verdict':<7} worst port (view / flat)")
-    failed = 0
-    for corner, (group, check, clock), model, flat in rows:
-        if model is None or flat is None:
-            verdict = "FAIL"
-            side = "flat timing only" if model is None else "view only"
-            shown = model or flat
-            print(f"{group:<6} {check:<13} {clock:<8} {corner:<6} {'-':>9} {'-':>9} {'-':>8}  {verdict:<7} "
-                  f"{side}: {shown[1]} {shown[0]:.1f} ps")
-        else:
-            difference = model[0] - flat[0]
-            verdict = "PASS" if abs(difference) <= args.tolerance else "FAIL"
-            print(f"{group:<6} {check:<13} {clock:<8} {corner:<6} {model[0]:>9.1f} {flat[0]:>9.1f} "
-                  f"{difference:>8.1f}  {verdict:<7} {model[1]} / {flat[1]}")
-        failed += verdict == "FAIL"
+    keys = sorted(rows, key=lambda key: (key[0], order[key[1]], key[2], args.corners.index(key[3])))
+    print(f"{'group':<6} {'check':<13} {'clock':<8} {'corner':<6} {'worst port':<15} {'view ps':>9} {'flat ps':>9} "
+          f"{'diff ps':>8}  {'verdict':<7} {'failing':>10}")
+    ports = set()
+    failing_ports = set()
+    for group, check, clock, corner in keys:
+        entries = rows[(group, check, clock, corner)]
+        ports.update(entry[0] for entry in entries)
+        failing_ports.update(entry[0] for entry in entries if entry[4])
+        port, view, measured, difference, failing = worst_port(entries)
+        shown = [f"{value:>9.1f}" if value is not None else f"{'-':>9}" for value in (view, measured)]
+        shown.append(f"{difference:>8.1f}" if difference is not None else f"{'-':>8}")
+        count = f"{sum(entry[4] for entry in entries)} of {len(entries)}"
+        note = "" if difference is not None else ("  view only" if measured is None else "  flat timing only")
+        print(f"{group:<6} {check:<13} {clock:<8} {corner:<6} {port:<15} {' '.join(shown)}  "
+              f"{'FAIL' if failing else 'PASS':<7} {count:>10}{note}")
     print(f"tolerance {args.tolerance:g} ps; corners {' '.join(args.corners)}; "
           f"view clock-to-output derated {args.late_derate:g} late, {args.early_derate:g} early")
-    print(f"liberty model: {'FAIL' if failed else 'PASS'}" + (f" ({failed} of {len(rows)} rows)" if failed else ""))
-    return 1 if failed else 0
+    verdict = "FAIL" if failing_ports else "PASS"
+    print(f"liberty model: {verdict} ({len(failing_ports)} of {len(ports)} ports failing)")
+    return 1 if failing_ports else 0
 
 
 def main():

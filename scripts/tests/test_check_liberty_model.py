@@ -12,6 +12,9 @@ CASES  = ROOT / "tests" / "cases" / "liberty_model"
 SCRIPT = ROOT / "scripts" / "check_liberty_model.py"
 GOOD   = {"SS": ("model_SS.lib", "flat_SS.txt"), "FF": ("model_FF.lib", "flat_FF.txt")}
 
+sys.path.insert(0, str(SCRIPT.parent))
+from check_liberty_model import model_figures
+
 
 def compare(cases=GOOD, corners=("SS", "FF"), derates=True):
     command = [sys.executable, SCRIPT, "compare", "--corners", *corners]
@@ -26,33 +29,65 @@ def compare(cases=GOOD, corners=("SS", "FF"), derates=True):
 def test_good_views_pass():
     code, out = compare()
     assert code == 0, out
-    assert out.splitlines()[-1] == "liberty model: PASS"
-    assert "res    late_output   clk      SS         882.0     883.4     -1.4  PASS" in out
+    assert out.splitlines()[-1] == "liberty model: PASS (0 of 5 ports failing)"
+    assert "res    late_output   clk      SS     res_valid           892.5     893.9     -1.4  PASS        0 of 1" in out
+    assert "act    hold          clk      FF     act_data[1]         152.5     151.0      1.5  PASS        0 of 3" in out
+    assert len(out.splitlines()) == 15
 
 
-def test_tables_are_read_at_the_measured_load():
+def test_tables_are_read_at_the_measured_load_and_pin_capacitance():
     code, out = compare()
-    assert "res    early_output  clk      FF         685.9     688.0     -2.1  PASS" in out
+    assert "res    early_output  clk      FF     res_valid           693.5     695.6     -2.1  PASS" in out
+
+
+def test_view_without_its_wire_to_the_pin_fails():
+    code, out = compare({**GOOD, "SS": ("model_SS_without_pin_capacitance.lib", "flat_SS.txt")})
+    assert code == 1, out
+    assert "res    late_output   clk      SS     res_valid           850.5     893.9    -43.4  FAIL" in out
+    assert "res    early_output  clk      SS     res_valid           663.1     695.6    -32.5  FAIL" in out
+    assert "res    late_output   clk      FF     res_valid           892.5     893.9     -1.4  PASS" in out
 
 
 def test_arc_changed_by_20_ps_fails():
     code, out = compare({**GOOD, "SS": ("model_SS_damaged.lib", "flat_SS.txt")})
     assert code == 1, out
-    assert "act    setup         clk      SS         -90.0    -111.2     21.2  FAIL" in out
-    assert "act    setup         clk      FF        -110.0    -111.2      1.2  PASS" in out
-    assert out.splitlines()[-1] == "liberty model: FAIL (1 of 12 rows)"
+    assert "act    setup         clk      SS     act_data[1]         -90.0    -111.2     21.2  FAIL        1 of 3" in out
+    assert "act    setup         clk      FF     act_data[1]        -110.0    -111.2      1.2  PASS        0 of 3" in out
+    assert out.splitlines()[-1] == "liberty model: FAIL (1 of 5 ports failing)"
+
+
+# act_data[0]'s setup is 6.5 ps late in the view, but act_data[1] still sets
+# the group's worst setup on both sides, and agrees.
+def test_port_that_is_not_its_groups_worst_fails():
+    view = model_figures(CASES / "model_SS_damaged_not_worst.lib", 0.0, 5.0)
+    setups = {port: value for (check, port, clock), value in view.items() if check == "setup" and port.startswith("act_")}
+    assert max(setups, key=setups.get) == "act_data[1]"
+
+    code, out = compare({**GOOD, "SS": ("model_SS_damaged_not_worst.lib", "flat_SS.txt")})
+    assert code == 1, out
+    assert "act    setup         clk      SS     act_data[0]        -112.0    -118.5      6.5  FAIL        1 of 3" in out
+    assert "act    setup         clk      FF     act_data[1]        -110.0    -111.2      1.2  PASS        0 of 3" in out
+    assert out.splitlines()[-1] == "liberty model: FAIL (1 of 5 ports failing)"
 
 
 def test_view_without_derates_fails():
     code, out = compare(derates=False)
     assert code == 1
-    assert "res    late_output   clk      SS         840.0     883.4    -43.4  FAIL" in out
+    assert "res    late_output   clk      SS     res_valid           850.0     893.9    -43.9  FAIL" in out
+
+
+def test_port_missing_from_flat_timing_fails():
+    code, out = compare({**GOOD, "SS": ("model_SS.lib", "flat_SS_missing_port.txt")})
+    assert code == 1, out
+    assert "act    hold          clk      SS     act_data[1]         152.5         -        -  FAIL        1 of 3  view only" in out
+    assert out.splitlines()[-1] == "liberty model: FAIL (1 of 5 ports failing)"
 
 
 def test_group_on_one_side_only_fails():
     code, out = compare({**GOOD, "SS": ("model_SS.lib", "flat_SS_extra_group.txt")})
     assert code == 1
-    assert "flat timing only: wgt_ready 845.2 ps" in out
+    assert "wgt    late_output   clk      SS     wgt_ready               -     845.2        -  FAIL        1 of 1  flat timing only" in out
+    assert out.splitlines()[-1] == "liberty model: FAIL (1 of 6 ports failing)"
 
 
 def test_missing_corner_is_an_error():

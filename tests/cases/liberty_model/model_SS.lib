@@ -12,7 +12,7 @@ library (mxu_cluster_SS) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,40");
-    index_2("1,11");
+    index_2("4,14");
   }
   type ("act_data") {
     base_type : array;
@@ -152,7 +152,7 @@ library (mxu_cluster_SS) {
     }
     pin("res_valid") {
       direction : output;
-      capacitance : 0.5;
+      capacitance : 4.0;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
