@@ -31,19 +31,188 @@ layout_net_layers_free [get_nets $clock_nets]
 # of setup on test paths). scan_en is let free for the rounds: a net under
 # case analysis has no slew in the timer, and its routed tree was left over
 # the slew limit that sign-off reads at the scan-enable pins (0.36 ns, run
-# 11). Its own paths and the shift paths into the scan inputs are taken out
-# of setup meanwhile, since the functional mode never uses them, and the case
-# analysis is set again after the rounds.
+# 11). Its own paths are taken out meanwhile, and the case analysis is set
+# again after the rounds. The scan inputs stay timed: sign-off checks their
+# setup in the functional mode too, since the scan flop's Liberty puts no
+# condition on the scan enable there (+5.7 ps at the gather's corner valid
+# register in run 12, where the rounds left them out).
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
-set_false_path -setup -to [get_pins */SI]
 #
 # The rounds keep 6 ps of setup in hand: sign-off read the worst ends up to
 # 5 ps below the flow's own extraction (run 12).
 layout_routed_repair $rules $::env(HOLD_MARGIN) $route_args $::env(ECO_ROUNDS) 6
 set_case_analysis 0 $scan_enable
 
+# ------------------------------------------------------------------------------
+# Setup and hold windows
+# ------------------------------------------------------------------------------
+# Hold cells that a later round adds stay on ends whose earlier cells already
+# met hold, so those ends keep 15 to 20 ps of hold and a few of setup: the
+# weight port read +1.0 ps at SS and +14.8 ps at FF on one end at sign-off
+# (run 12). Each buffer on the paths of an end under the bound whose setup
+# and hold slack differ by more than 4 ps is given the flavor or size that
+# leaves most to the lesser of the two, over every path through it, while
+# the paths through its driver lose none. Other logic cells may change
+# flavor, which is what moves one branch alone behind a shared input buffer.
+# A cell grows only into free sites beside it: moving neighbours in the
+# front band sent a net round the congestion (332 against 95 um of wire,
+# -102 ps) in a trial that let it (run 13).
+set window_masters {}
+foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3} {
+    foreach flavor {R L SL} { lappend window_masters ${size}_ASAP7_75t_$flavor }
+}
+
+proc window_slack {pins} {
+    set slacks {}
+    foreach pin $pins {
+        lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+
+# Cells by row, and the rows, tiles and blockages that bound them
+proc window_sites {} {
+    set block [ord::get_db_block]
+    set ::window_cells {}
+    set ::window_fixed {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend ::window_fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            dict lappend ::window_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend ::window_fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set ::window_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend ::window_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Left edge at which an instance of the given width stands on free sites,
+# its own place or that place moved left by the growth, or none
+proc window_fit {inst width} {
+    set box  [$inst getBBox]
+    set left [$box xMin]
+    set low  [$box yMin]
+    set high [$box yMax]
+    set grow [expr {$width - ([$box xMax] - $left)}]
+    if {$grow <= 0} { return $left }
+    foreach start [list $left [expr {$left - $grow}]] {
+        set end  [expr {$start + $width}]
+        set free 0
+        foreach span [dict get $::window_rows $low] {
+            if {[lindex $span 0] <= $start && $end <= [lindex $span 1]} { set free 1 }
+        }
+        foreach span [dict get $::window_cells $low] {
+            lassign $span from to name
+            if {$name ne [$inst getName] && $from < $end && $to > $start} { set free 0; break }
+        }
+        foreach box $::window_fixed {
+            lassign $box x0 y0 x1 y1
+            if {$x0 < $end && $x1 > $start && $y0 < $high && $y1 > $low} { set free 0; break }
+        }
+        if {$free} { return $start }
+    }
+    return ""
+}
+
+# Masters that a cell may take: any of the buffers for a buffer, the other
+# flavors of its own kind for logic, nothing for registers and clock gates
+proc window_choices {ref masters} {
+    if {$ref in $masters} { return $masters }
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $ref] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $ref -> base]} {
+        return {}
+    }
+    set choices {}
+    foreach flavor {R L SL} {
+        if {[[ord::get_db] findMaster $base$flavor] ne "NULL"} { lappend choices $base$flavor }
+    }
+    return $choices
+}
+
+proc balance_windows {masters bound} {
+    set db [ord::get_db]
+    set cells {}
+    foreach side {max min} {
+        foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max $bound] {
+            set end [get_property $path endpoint]
+            if {abs([get_property $end slack_max] - [get_property $end slack_min]) <= 4} continue
+            foreach check {max min} {
+                foreach point [get_property [lindex [find_timing_paths -path_delay $check -to $end] 0] points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "output"} continue
+                    set cell [get_cells -of_objects $pin]
+                    if {[llength [window_choices [get_property $cell ref_name] $masters]]} {
+                        dict set cells [get_full_name $cell] 1
+                    }
+                }
+            }
+        }
+    }
+    set changed 0
+    foreach name [dict keys $cells] {
+        set cell   [get_cells $name]
+        set inst   [[ord::get_db_block] findInst $name]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set input  [get_pins -of_objects $cell -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        set start  [get_property $cell ref_name]
+        set best   $start
+        set best_own    [window_slack $output]
+        set best_shared [window_slack [concat $output $driver]]
+        if {$best_own >= $bound || [$inst isDoNotTouch]} continue
+        foreach master [window_choices $start $masters] {
+            if {$master eq $start} continue
+            if {[window_fit $inst [[$db findMaster $master] getWidth]] eq ""} continue
+            replace_cell $cell $master
+            set own    [window_slack $output]
+            set shared [window_slack [concat $output $driver]]
+            if {$own > $best_own + 1.0 && $shared >= $best_shared - 0.2} {
+                set best        $master
+                set best_own    $own
+                set best_shared $shared
+            }
+        }
+        replace_cell $cell $best
+        if {$best eq $start} continue
+
+        # The grown cell takes its free sites
+        set low  [[$inst getBBox] yMin]
+        set left [window_fit $inst [[$db findMaster $best] getWidth]]
+        $inst setLocation $left $low
+        set box [$inst getBBox]
+        dict set ::window_cells $low [lmap span [dict get $::window_cells $low] {
+            expr {[lindex $span 2] eq $name ? [list [$box xMin] [$box xMax] $name] : $span}
+        }]
+        incr changed
+        puts [format "eco: window of %s, %s to %s, %.1f ps" $name $start $best $best_own]
+    }
+    return $changed
+}
+
+layout_extract $rules
+global_route -start_incremental
+puts [format "eco: windows before, setup %.1f ps, hold %.1f ps" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+window_sites
+foreach pass {1 2} {
+    if {![balance_windows $window_masters 12]} break
+}
+puts [format "eco: windows after, setup %.1f ps, hold %.1f ps" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# ------------------------------------------------------------------------------
+# Slews and clock leaves
+# ------------------------------------------------------------------------------
 # The test mode stays held through the rounds, and the timer gives a net
 # under case analysis a slew of its own, not its wire's: 0.29 ns held against
 # 0.37 ns free at tile 5's pin (run 12). Once the rounds are done, the nets
@@ -51,8 +220,6 @@ set_case_analysis 0 $scan_enable
 # up, and the new cells are placed and routed.
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
-layout_extract $rules
-global_route -start_incremental
 layout_repair_design 10
 
 # Sign-off holds the registers' clock pins to 60 ps of slew at TT, which the
