@@ -18,11 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 12 (commit ``9e770d2``). The cluster's own sign-off passes
-its timing checks there, setup by 1.0 ps and hold by 1.1 ps, and is open
+databases of run 13 (commit ``dc974d9``). The cluster's own sign-off passes
+its timing checks there, setup by 6.2 ps and hold by 3.8 ps, and is open
 only on its outline goals, which the sign-off command does not measure
 under their names, and on the tile's level, open for the same reason, as
-run 12 records. Figures
+run 13 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -83,7 +83,7 @@ input straight to an output, so the view has no such arc. ``scan_en`` and
 The view's setup and hold arcs already contain the 5% derates of the
 constraints. Its clock-to-output arcs do not, and the die's timing applies
 its own cell derate to them, as to any cell arc. Timed so, the view agrees
-with flat timing within the figures of section 9.
+with flat timing within the figures of section 10.
 
 3. Outline and blockages
 ========================
@@ -193,7 +193,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 12, commit ``9e770d2``). The limit on the spread is 5% of the
+record (run 13, commit ``dc974d9``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -208,21 +208,21 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 508.2 ps
+     - 508.4 ps
      - 11.4 ps
      - 1,092
      - 72.5 ps
      - 0.6 ps
      - 84
    * - TT
-     - 404.1 ps
+     - 404.3 ps
      - 13.1 ps
      - 1,092
      - 54.5 ps
      - 0.6 ps
      - 84
    * - FF
-     - 348.7 ps
+     - 348.8 ps
      - 14.4 ps
      - 1,092
      - 45.8 ps
@@ -231,8 +231,8 @@ period.
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 12, the committed views
-of commit ``9e770d2``).
+tables' first clock transition is listed below (run 13, the committed views
+of commit ``dc974d9``, the same as run 12's to the picosecond).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,11 @@ of commit ``9e770d2``).
      - 279 to 382 ps
      - 35 to 39 ps
      - 102 and 137 ps
+
+The view gives ``clk`` a minimum period of 655.3 ps at SS, 508.9 ps at TT and
+430.9 ps at FF, all below the 666.7 ps period (run 13). Run 12's view gave
+673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
+scan input, then missed by.
 
 6. What the die must hold
 =========================
@@ -317,18 +322,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 12, build of commit ``5c061aa``
+     - run 13, build of commit ``dc974d9``
    * - ``mxu_cluster`` grid
      - 2.1%
      - 1.792% on ``VDD`` (11.3 mV), 1.768% on ``VSS``
-     - run 12, commit ``9e770d2``
+     - run 13, commit ``dc974d9``
    * - Sum, at 1.25 times full load
      - 3%
      - 2.49% on ``VDD``, 2.45% on ``VSS``
-     - ``make check-ir-sum`` on run 12
+     - ``make check-ir-sum`` on run 13
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 569.8 mW (run 12), of which each tile
+the workload run's vector phase is 569.8 mW (run 13), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -414,11 +419,15 @@ routed cluster timed flat, at SS, TT and FF. The flat run links the cluster's
 and the tile's final netlists, reads the tile's parasitics onto each tile
 instance and the cluster's own, and reads the constraints that the view was
 written from. Each input then arrives at its clock's edge and each output
-carries 5 fF, and the view's tables are read at the same transition and
-load. The worst figure of each group of ports (the name up to its first
-underscore) is compared, and a group fails where the two differ by more than
-5 ps. The largest difference of each kind is listed below (run 12, build of
-commit ``9e770d2``, view minus flat).
+carries 5 fF. The view's tables are read at the same transition, and at that
+load plus the output pin's own capacitance, which holds the cluster's wire to
+the pin and which every timer adds to the load. Each port is compared with
+its own flat figure for every check and clock, and the check fails where one
+differs by more than 5 ps or has figures on one side only. Up to run 12 the
+tables were read at the 5 fF alone, which put every output 5 to 37 ps early
+in the comparison although the view itself was right. The largest
+difference of each kind, over all 760 ports, is listed below (run 13, build
+of commit ``dc974d9``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -429,27 +438,22 @@ commit ``9e770d2``, view minus flat).
      - TT
      - FF
    * - Setup at the inputs
-     - 0.0 ps
-     - +0.5 ps
-     - +0.2 ps
+     - +1.3 ps (``scan_in[0]``)
+     - +0.5 ps (``scan_in[0]``)
+     - -0.5 ps (``scan_in[7]``)
    * - Hold at the inputs
-     - +0.2 ps
-     - +0.2 ps
-     - +0.2 ps
+     - -1.0 ps (``scan_in[0]``)
+     - +0.4 ps (``scan_in[2]``)
+     - +0.5 ps (``scan_in[7]``)
    * - Latest clock-to-output
-     - -37.2 ps (``res_data``)
-     - -20.6 ps (``res_data``)
-     - -13.0 ps (``res_data``)
+     - +0.8 ps (``res_data[60]``)
+     - +1.1 ps (``res_data[80]``)
+     - +0.9 ps (``res_data[80]``)
    * - Earliest clock-to-output
-     - -9.5 ps (``act_ready``)
-     - -7.0 ps (``act_ready``)
-     - -5.4 ps (``act_ready``)
+     - -0.7 ps (``res_data[132]``)
+     - -0.5 ps (``res_data[101]``)
+     - -0.4 ps (``res_data[92]``)
 
-The check fails on 13 of its 78 rows, all of them clock-to-output: the
-latest arrival of ``res_data`` and both arrivals of ``act_ready`` at every
-corner, and ``scan_out`` at SS (both clocks) and TT. The view gives each
-output earlier than flat timing, which is on the unsafe side for setup at
-the die's registers that take ``res_data`` (up to 37.2 ps at SS) and on the
-safe side for their hold. Until the view is mended, the die should time the
-result outputs with that much added, or time the cluster flat. Setup and
-hold at every input group agree within 0.5 ps.
+The check passes, with no port beyond 1.3 ps. The view can therefore stand
+for the cluster in the die's timing at each corner, within the 5 ps that the
+check allows.

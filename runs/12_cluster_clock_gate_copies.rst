@@ -188,9 +188,12 @@ buffer up after the rounds (``BUFx12f`` to ``BUFx16f``), and the slack,
 electrical and clocks checks then pass. Where the flow's final figure is
 below zero in G to K, its one failing end is the scan input of the gather's corner
 valid register, which the scan chain feeds from job control's threshold
-register 175 um away. The router's timer checks that input in the
-functional mode although the scan enable is held at 0 there; sign-off does
-not, and the shift mode, where it counts, has +933 ps of setup at its worst end.
+register 175 um away. The ECO's rounds had taken the scan inputs out of
+setup. This record first said that sign-off does not time that input in the
+functional mode; it does, since the scan flop's Liberty puts no condition on
+the scan enable, and read it at +5.7 ps on its own extraction (run 13 found
+it in the reports of this run). The shift mode has +933 ps of setup at its
+worst end.
 
 Equivalence of B's netlist: the checker returned no answer
 (``INCONCLUSIVE``) with the copies in place, with its options for copies of
