@@ -31,6 +31,9 @@ ROUTE_OVERFLOW = grep -h '^Total ' $(1) | tail -n 1 | awk '{ printf "%-28s %d tr
 VIEWER       := openroad
 RUN_VIEWER   := QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
 
+# Extraction with the open tools, as sign-off extracts, for the ECO's windows
+RUN_EXTRACT  := $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
