@@ -92,7 +92,8 @@ proc window_sites {} {
     set ::window_rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        dict lappend ::window_rows [$box yMin] [list [$box xMin] [$box xMax]]
+        dict lappend ::window_rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+        set ::window_row_height [[$row getSite] getHeight]
     }
 }
 
@@ -199,7 +200,119 @@ proc balance_windows {masters bound} {
     return $changed
 }
 
-layout_extract $rules
+# ------------------------------------------------------------------------------
+# Hold delay on ends with setup to spare
+# ------------------------------------------------------------------------------
+# Tile 4's results into the gather's stage-2 registers met hold by 3.8 ps at
+# sign-off with over 300 ps of setup (run 13), and the repair's own hold pass
+# there added thousands of cells for a few ends. Each end under the target
+# whose setup stays above the floor gets one hold cell before its pin, on
+# free sites within 5 um of it, of the size and flavor that meets the target
+# with the most setup left; none where every choice takes over half the
+# floor, since one placed 33 um away left its end 75 ps short in a trial
+# (run 14).
+proc free_site {x y width reach} {
+    set best {}
+    set rows [lsort -integer [dict keys $::window_rows]]
+    foreach low $rows {
+        if {abs($low - $y) > 8 * $::window_row_height} continue
+        foreach row [dict get $::window_rows $low] {
+            lassign $row row_left row_right site
+            set edges [list [list $row_left $row_left]]
+            foreach span [lsort -integer -index 0 [expr {[dict exists $::window_cells $low] ? [dict get $::window_cells $low] : {}}]] {
+                lappend edges [lrange $span 0 1]
+            }
+            lappend edges [list $row_right $row_right]
+            for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+                set from [expr {$row_left + int(ceil(double([lindex $edges $i 1] - $row_left) / $site)) * $site}]
+                set to   [lindex $edges [expr {$i + 1}] 0]
+                if {$to - $from < $width} continue
+                set left [expr {min(max($x - $width / 2, $from), $to - $width)}]
+                set left [expr {$row_left + int(floor(double($left - $row_left) / $site)) * $site}]
+                if {$left < $from} { set left [expr {$left + $site}] }
+                if {$left + $width > $to} continue
+                set blocked 0
+                foreach box $::window_fixed {
+                    lassign $box x0 y0 x1 y1
+                    if {$x0 < $left + $width && $x1 > $left && $y0 < $low + $::window_row_height && $y1 > $low} {
+                        set blocked 1
+                        break
+                    }
+                }
+                if {$blocked} continue
+                set distance [expr {abs($left + $width / 2 - $x) + abs($low - $y)}]
+                if {$distance > $reach} continue
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $left $low] }
+            }
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+proc pad_hold {masters target setup_floor} {
+    set db     [ord::get_db]
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set width  [tcl::mathfunc::max {*}[lmap master $masters { [$db findMaster $master] getWidth }]]
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $target] {
+        set end [get_property $path endpoint]
+        if {[get_property $end slack_max] < $setup_floor || ![string match */D [get_full_name $end]]} continue
+        set owner [$block findInst [get_full_name [get_cells -of_objects $end]]]
+        set box   [$owner getBBox]
+        set site  [free_site [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width [expr {5 * $dbu}]]
+        if {$site eq ""} {
+            puts "eco: no free site for a hold cell at [get_full_name $end]"
+            continue
+        }
+        lassign $site left low
+        insert_buffer -buffer_cell [lindex $masters 0] -load_pins $end \
+            -location [list [expr {double($left) / $dbu}] [expr {double($low) / $dbu}]] \
+            -buffer_name hold_pad -net_name hold_pad
+        set net  [get_nets -of_objects $end]
+        set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set inst [$block findInst [get_full_name $cell]]
+        set best {}
+        foreach master $masters {
+            replace_cell $cell $master
+            set setup [get_property $end slack_max]
+            set hold  [get_property $end slack_min]
+            if {$setup < $setup_floor / 2} continue
+            set score [expr {$hold >= $target ? $setup : $hold - 1000}]
+            if {$best eq "" || $score > [lindex $best 0]} { set best [list $score $master $setup $hold] }
+        }
+        if {$best eq ""} {
+            remove_buffers [list [$inst getName]]
+            puts "eco: no hold cell before [get_full_name $end] keeps half the setup floor"
+            continue
+        }
+        replace_cell $cell [lindex $best 1]
+        $inst setLocation $left $low
+        $inst setPlacementStatus PLACED
+        set box [$inst getBBox]
+        dict lappend ::window_cells $low [list [$box xMin] [$box xMax] [$inst getName]]
+        incr padded
+        puts [format "eco: hold cell %s before %s, %.1f ps setup, %.1f ps hold" [lindex $best 1] \
+                  [get_full_name $end] [lindex $best 2] [lindex $best 3]]
+    }
+    return $padded
+}
+
+# ------------------------------------------------------------------------------
+# Windows and hold cells on sign-off's parasitics
+# ------------------------------------------------------------------------------
+# The router's own extraction puts about 4% less capacitance on the clock
+# nets than the open tools' extraction that sign-off runs with the same
+# rules, which left hold ends 7 ps better in the flow than at sign-off (run
+# 13). The windows and hold cells are therefore judged on that extraction of
+# the routed design after the rounds.
+set ::env(EXTRACT_DEF)  $output/rounds.def
+set ::env(EXTRACT_SPEF) $output/rounds.spef
+write_def $::env(EXTRACT_DEF)
+exec {*}$::env(EXTRACT) $::env(EXTRACT_SCRIPT) > $output/extract.log 2>@1
+foreach corner {slow fast} { read_spef -corner $corner $::env(EXTRACT_SPEF) }
+
 global_route -start_incremental
 puts [format "eco: windows before, setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -207,6 +320,11 @@ window_sites
 foreach pass {1 2} {
     if {![balance_windows $window_masters 12]} break
 }
+set pad_masters {}
+foreach flavor {SL L R} {
+    foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { lappend pad_masters ${size}_ASAP7_75t_$flavor }
+}
+puts "eco: [pad_hold $pad_masters 8 40] hold cells added"
 puts [format "eco: windows after, setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

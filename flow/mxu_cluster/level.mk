@@ -94,8 +94,9 @@ $(eval $(call layout_stage,mxu_cluster,route_global,$(CLUSTER_FLOW)/route_global
     $(CLUSTER_FLOW)/route_layers.tcl))
 $(eval $(call layout_stage,mxu_cluster,route,$(CLUSTER_FLOW)/detail_route.tcl,$(CLUSTER_DIR)/route_global/mxu_cluster.odb,,\
     $(if $(CLUSTER_ROUTE_TIME_LIMIT),ROUTE_TIME_LIMIT=$(CLUSTER_ROUTE_TIME_LIMIT))))
-$(eval $(call layout_stage,mxu_cluster,eco,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_DIR)/route/mxu_cluster.odb,,\
-    ECO_ROUNDS=$(CLUSTER_ECO_ROUNDS)))
+$(eval $(call layout_stage,mxu_cluster,eco,$(CLUSTER_FLOW)/eco.tcl,$(CLUSTER_DIR)/route/mxu_cluster.odb,\
+    $(CLUSTER_FLOW)/extract.tcl,ECO_ROUNDS=$(CLUSTER_ECO_ROUNDS) EXTRACT="$(RUN_EXTRACT)" \
+    EXTRACT_SCRIPT=$(CLUSTER_FLOW)/extract.tcl))
 $(eval $(call layout_stage,mxu_cluster,final,$(CLUSTER_FLOW)/fill.tcl,$(CLUSTER_DIR)/eco/mxu_cluster.odb))
 
 # Trial global route of the placement alone, before the clock tree, which
