@@ -18,11 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 13 (commit ``dc974d9``). The cluster's own sign-off passes
-its timing checks there, setup by 6.2 ps and hold by 3.8 ps, and is open
+databases of run 14 (commit ``f935864``). The cluster's own sign-off passes
+its timing checks there, setup by 5.3 ps and hold by 4.6 ps, and is open
 only on its outline goals, which the sign-off command does not measure
 under their names, and on the tile's level, open for the same reason, as
-run 13 records. Figures
+run 14 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -193,7 +193,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 13, commit ``dc974d9``). The limit on the spread is 5% of the
+record (run 14, commit ``f935864``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -209,7 +209,7 @@ period.
      - ``apb_clk`` port registers
    * - SS
      - 508.4 ps
-     - 11.4 ps
+     - 11.5 ps
      - 1,092
      - 72.5 ps
      - 0.6 ps
@@ -231,8 +231,8 @@ period.
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 13, the committed views
-of commit ``dc974d9``, the same as run 12's to the picosecond).
+tables' first clock transition is listed below (run 14, the committed views
+of commit ``f935864``, the same as run 12's to the picosecond).
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,8 @@ of commit ``dc974d9``, the same as run 12's to the picosecond).
      - 35 to 39 ps
      - 102 and 137 ps
 
-The view gives ``clk`` a minimum period of 655.3 ps at SS, 508.9 ps at TT and
-430.9 ps at FF, all below the 666.7 ps period (run 13). Run 12's view gave
+The view gives ``clk`` a minimum period of 656.9 ps at SS, 509.3 ps at TT and
+431.2 ps at FF, all below the 666.7 ps period (run 14). Run 12's view gave
 673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
 scan input, then missed by.
 
@@ -322,18 +322,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 13, build of commit ``dc974d9``
+     - run 14, build of commit ``f935864``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.792% on ``VDD`` (11.3 mV), 1.768% on ``VSS``
-     - run 13, commit ``dc974d9``
+     - 1.792% on ``VDD`` (11.3 mV), 1.772% on ``VSS``
+     - run 14, commit ``f935864``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.49% on ``VDD``, 2.45% on ``VSS``
-     - ``make check-ir-sum`` on run 13
+     - 2.487% on ``VDD``, 2.455% on ``VSS``
+     - ``make check-ir-sum`` on run 14
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 569.8 mW (run 13), of which each tile
+the workload run's vector phase is 569.8 mW (run 14), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -426,8 +426,8 @@ its own flat figure for every check and clock, and the check fails where one
 differs by more than 5 ps or has figures on one side only. Up to run 12 the
 tables were read at the 5 fF alone, which put every output 5 to 37 ps early
 in the comparison although the view itself was right. The largest
-difference of each kind, over all 760 ports, is listed below (run 13, build
-of commit ``dc974d9``, view minus flat).
+difference of each kind, over all 760 ports, is listed below (run 14, build
+of commit ``f935864``, view minus flat).
 
 .. list-table::
    :header-rows: 1
