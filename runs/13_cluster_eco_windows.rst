@@ -124,8 +124,11 @@ the flow's timer, the gather's stage-2 end reads +3.8 ps of hold, as
 sign-off does, against +11.0 ps on the flow's extraction. Second, the port
 budgets count from one reference register for both corners in the flow,
 which times them together, and from one for each corner at sign-off, which
-times one corner at a time: ``res_data[201]`` reads +5.2 ps of setup in the
-flow and +34.4 ps at sign-off. Neither is mended in this run.
+times one corner at a time. The port paths differ most: ``res_data[201]``
+reads +5.2 ps of setup in the flow and +34.4 ps at sign-off, and with
+sign-off's parasitics read into the flow's timer still -1.6 ps, so the
+reference is one candidate for that gap, not a proven cause. Neither is
+mended in this run.
 
 4. Run of record
 ================

@@ -128,7 +128,10 @@ and CI failed on that commit for it.
 
 - Margins: setup +5.3 ps and hold +4.6 ps at sign-off, on the weight port's
   ends.
-- The port reference of the flow differs from sign-off's per corner.
+- Output and input port paths read differently in the flow and at sign-off
+  even on the same parasitics (``res_data[201]``: -1.7 ps of setup in the
+  flow's timer, +34.8 ps at sign-off); the flow's one reference register
+  for both corners is a candidate cause, not a proven one.
 - The global route after the tree overflows by 5,356 tracks (run 13,
   section 5).
 - Placement by regions that stay, and the wire estimates after the tree.
