@@ -368,7 +368,10 @@ def flat_figures(path, corner):
         if "name" in match.groupdict():
             settings[match.group("name")] = match.group("value")
         else:
-            figures[(match.group("check"), match.group("port"), match.group("clock"))] = float(match.group("value"))
+            key = (match.group("check"), match.group("port"), match.group("clock"))
+            if key in figures:
+                raise InputError(f"{path}:{number}: a second {key[0]} figure of {key[1]} on {key[2]}")
+            figures[key] = float(match.group("value"))
     for name in ("corner", "load_ff", "slew_ps"):
         if name not in settings:
             raise InputError(f"{path}: no '{name}' line")

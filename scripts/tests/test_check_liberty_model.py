@@ -108,6 +108,12 @@ def test_unreadable_figure_line_is_an_error():
     assert "can't read 'setup act_data[1] clk'" in out
 
 
+def test_figure_given_twice_is_an_error():
+    code, out = compare({**GOOD, "SS": ("model_SS.lib", "flat_SS_twice.txt")})
+    assert code == 2
+    assert "flat_SS_twice.txt:8: a second hold figure of act_data[1] on clk" in out
+
+
 def test_figures_of_another_corner_are_an_error():
     code, out = compare({**GOOD, "FF": ("model_FF.lib", "flat_SS.txt")})
     assert code == 2
