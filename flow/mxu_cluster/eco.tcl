@@ -210,7 +210,9 @@ proc balance_windows {masters bound} {
 # free sites within 5 um of it, of the size and flavor that meets the target
 # with the most setup left; none where every choice takes over half the
 # floor, since one placed 33 um away left its end 75 ps short in a trial
-# (run 14).
+# (run 14). Scan inputs count as well: sign-off times their hold in the
+# functional mode, where tile 5's scan outputs reached the weight branch's
+# first registers with 2.4 ps (run 15).
 proc free_site {x y width reach} {
     set best {}
     set rows [lsort -integer [dict keys $::window_rows]]
@@ -258,7 +260,7 @@ proc pad_hold {masters target setup_floor} {
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max $target] {
         set end [get_property $path endpoint]
-        if {[get_property $end slack_max] < $setup_floor || ![string match */D [get_full_name $end]]} continue
+        if {[get_property $end slack_max] < $setup_floor || ![regexp {/(D|SI)$} [get_full_name $end]]} continue
         set owner [$block findInst [get_full_name [get_cells -of_objects $end]]]
         set box   [$owner getBBox]
         set site  [free_site [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width [expr {5 * $dbu}]]

@@ -475,6 +475,7 @@ foreach group [$block getGroups] {
 # results that meet there.
 #
 #   buses to tiles 0 and 2           front end down over tile 3
+#   column masks of tiles 0 to 3     front end down over tile 3
 #   results of tile 5                down over tile 4 to their chain register
 #   results of tiles 0 and 2         south band up over tile 0 to the next one
 #   low half, results of tiles 0-3   up over tile 1 to the FIFO's low half
@@ -615,6 +616,46 @@ proc hop_set {name pairs span from_low from_band to_low to_band {middle_low {}} 
     puts "hops: $k $name"
 }
 
+# Job control holds the column masks in the front band, and every one of the
+# 48 crossed the band's neck at the inner corner to its branch, where 532 nets
+# met 508 tracks (run 15). Those of tiles 0 to 3 now drop over tile 3 with
+# the south hops instead.
+proc mask_inputs {tiles} {
+    set inputs {}
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^tile_col_mask\[(\d+)\]} $name -> bit] || ($bit / 8) ni $tiles} continue
+        set data [[$inst findITerm D] getNet]
+        set gate ""
+        foreach term [$data getITerms] {
+            if {[$term isOutputSignal]} { set gate [$term getInst] }
+        }
+        if {$gate eq ""} { error "floorplan: $name has no driver" }
+        foreach term [$gate getITerms] {
+            set net [$term getNet]
+            if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[mask_source $net 3]} { dict lappend inputs $net "[$gate getName]/[[$term getMTerm] getName]" }
+        }
+    }
+    return $inputs
+}
+
+# True where a net comes from job control's mask registers through at most
+# the given number of single-input gates
+proc mask_source {net depth} {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        if {[string match {u_jobctl.col_mask_q*} [string map {\\ {}} [$driver getName]]]} { return 1 }
+        set inputs {}
+        foreach other [$driver getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend inputs $other }
+        }
+        if {$depth > 0 && [llength $inputs] == 1} { return [mask_source [[lindex $inputs 0] getNet] [expr {$depth - 1}]] }
+    }
+    return 0
+}
+
 set east_channel  [um [[[$block findInst u_tile2] getBBox] yMax]]
 set front_channel $band_low
 set south_band    0.0
@@ -627,6 +668,9 @@ set far_mouth     [list [expr {$tile_width - 44.0}] [expr {$tile_width - 100.0}]
 
 hop_set south  [shared_inputs {0 2}]               [list [expr {$tile3_x + 4.0}] [expr {$tile3_x + 76.0}]] \
     $front_channel 0 $east_channel 0
+set masks [mask_inputs {0 1 2 3}]
+if {[dict size $masks] != 32} { error "floorplan: [dict size $masks] column mask inputs of tiles 0 to 3, not 32" }
+hop_set mask   $masks [list [expr {$tile3_x + 56.0}] [expr {$tile3_x + 100.0}]] $front_channel 1 $east_channel 1
 hop_set tile5  [crossing_inputs stage3 chain45]    $near_mouth $upper_channel 0 $fifo_channel 0
 hop_set lower  [crossing_inputs chain02 chain13]   $near_mouth $south_band 0 $chain_channel 3
 hop_set result [crossing_inputs chain13 fifo_low]  $near_mouth $chain_channel 0 $fifo_channel 1
