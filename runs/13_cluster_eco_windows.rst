@@ -217,7 +217,9 @@ not measured in the flow. Sign-off's slack, electrical and drop checks on
 it (``--only slack,electrical,ir``) read setup +5.8 ps at SS, hold -3.5 ps at
 FF on 16 of tile 4's results into the gather's stage-2 registers, that hop
 over the slew limit at every corner (0.380 ns at SS), and a static drop of 1.30% (VDD) and 1.34%
-(VSS), below the taken build's 1.79%. It was not taken: it does not reach a global route
+(VSS); that run gave the tiles no power, as every ``--only`` run of the
+sign-off command does (run 15), so the drop is not comparable with the
+taken build's 1.79%. It was not taken: it does not reach a global route
 without overflow, and the three cross-sections carry 90 to 107% of what the
 global route gives them in any placement tried, so the rest needs a change
 of the floorplan or of the tile's pin order, with new views.

@@ -158,6 +158,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,224
      - ``f935864``
+   * - 15
+     - cluster
+     - sign-off
+     - +5.1
+     - 0
+     - +3.9
+     - 1,612
+     - 0
+     - 6,307
+     - ``fa14d56``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -181,10 +191,11 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 12, SLVT clock tree, clock gate copies and the last slews: ``12_cluster_clock_gate_copies.rst``
 - Run 13, ECO setup and hold windows, scan inputs: ``13_cluster_eco_windows.rst``
 - Run 14, the ECO judged on sign-off's extraction: ``14_cluster_eco_extraction.rst``
+- Run 15, global-route overflow at three cuts: ``15_cluster_congestion_cuts.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` from the final of
-commit ``f935864``, run 14; ``mxu_tile_routed.png`` from the tile's final of
+commit ``fa14d56``, run 15; ``mxu_tile_routed.png`` from the tile's final of
 ``003a282``, unchanged since). The file ``signoff.csv`` is written by the
 sign-off command's ``--record`` option, from the tile's run of record 05 and
-the cluster's run of record 14.
+the cluster's run of record 15.
