@@ -56,9 +56,11 @@ set_case_analysis 0 $scan_enable
 # leaves most to the lesser of the two, over every path through it, while
 # the paths through its driver lose none. Other logic cells may change
 # flavor, which is what moves one branch alone behind a shared input buffer.
-# A cell grows only into free sites beside it: moving neighbours in the
-# front band sent a net round the congestion (332 against 95 um of wire,
-# -102 ps) in a trial that let it (run 13).
+# A cell grows only into free sites beside it, or moves to free sites within
+# 3 um: moving neighbours in the front band sent a net round the congestion
+# (332 against 95 um of wire, -102 ps) in a trial that let it (run 13), and
+# without the move the weight port's buffers at the band's neck found no
+# room and met hold by 0.7 ps at sign-off (run 16).
 set window_masters {}
 foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3} {
     foreach flavor {R L SL} { lappend window_masters ${size}_ASAP7_75t_$flavor }
@@ -139,7 +141,7 @@ proc window_choices {ref masters} {
     return $choices
 }
 
-proc balance_windows {masters bound} {
+proc balance_windows {masters bound reach} {
     set db [ord::get_db]
     set cells {}
     foreach side {max min} {
@@ -171,9 +173,20 @@ proc balance_windows {masters bound} {
         set best_own    [window_slack $output]
         set best_shared [window_slack [concat $output $driver]]
         if {$best_own >= $bound || [$inst isDoNotTouch]} continue
+        set box    [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set places [dict create]
         foreach master [window_choices $start $masters] {
             if {$master eq $start} continue
-            if {[window_fit $inst [[$db findMaster $master] getWidth]] eq ""} continue
+            set width [[$db findMaster $master] getWidth]
+            set left  [window_fit $inst $width]
+            if {$left ne ""} {
+                dict set places $master [list $left [$box yMin]]
+            } else {
+                set site [free_site $centre [$box yMin] $width $reach]
+                if {$site eq ""} continue
+                dict set places $master $site
+            }
             replace_cell $cell $master
             set own    [window_slack $output]
             set shared [window_slack [concat $output $driver]]
@@ -186,14 +199,17 @@ proc balance_windows {masters bound} {
         replace_cell $cell $best
         if {$best eq $start} continue
 
-        # The grown cell takes its free sites
-        set low  [[$inst getBBox] yMin]
-        set left [window_fit $inst [[$db findMaster $best] getWidth]]
+        # The grown cell takes its free sites, beside it or within reach
+        set old_low [[$inst getBBox] yMin]
+        lassign [dict get $places $best] left low
         $inst setLocation $left $low
         set box [$inst getBBox]
-        dict set ::window_cells $low [lmap span [dict get $::window_cells $low] {
-            expr {[lindex $span 2] eq $name ? [list [$box xMin] [$box xMax] $name] : $span}
-        }]
+        set kept {}
+        foreach span [dict get $::window_cells $old_low] {
+            if {[lindex $span 2] ne $name} { lappend kept $span }
+        }
+        dict set ::window_cells $old_low $kept
+        dict lappend ::window_cells $low [list [$box xMin] [$box xMax] $name]
         incr changed
         puts [format "eco: window of %s, %s to %s, %.1f ps" $name $start $best $best_own]
     }
@@ -210,9 +226,12 @@ proc balance_windows {masters bound} {
 # free sites within 5 um of it, of the size and flavor that meets the target
 # with the most setup left; none where every choice takes over half the
 # floor, since one placed 33 um away left its end 75 ps short in a trial
-# (run 14). Scan inputs count as well: sign-off times their hold in the
-# functional mode, where tile 5's scan outputs reached the weight branch's
-# first registers with 2.4 ps (run 15).
+# (run 14). An end with over 150 ps of setup may take a site within 10 um,
+# since the gather's stages in the spine left 18 ends without a free site
+# within 5 um, one of them at +0.5 ps of hold at sign-off (run 16). Scan
+# inputs count as well: sign-off times their hold in the functional mode,
+# where tile 5's scan outputs reached the weight branch's first registers
+# with 2.4 ps (run 15).
 proc free_site {x y width reach} {
     set best {}
     set rows [lsort -integer [dict keys $::window_rows]]
@@ -251,7 +270,7 @@ proc free_site {x y width reach} {
     return [lrange $best 1 2]
 }
 
-proc pad_hold {masters target setup_floor} {
+proc pad_hold {masters target setup_floor far_setup} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
@@ -263,7 +282,11 @@ proc pad_hold {masters target setup_floor} {
         if {[get_property $end slack_max] < $setup_floor || ![regexp {/(D|SI)$} [get_full_name $end]]} continue
         set owner [$block findInst [get_full_name [get_cells -of_objects $end]]]
         set box   [$owner getBBox]
-        set site  [free_site [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width [expr {5 * $dbu}]]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set site   [free_site $centre [$box yMin] $width [expr {5 * $dbu}]]
+        if {$site eq "" && [get_property $end slack_max] > $far_setup} {
+            set site [free_site $centre [$box yMin] $width [expr {10 * $dbu}]]
+        }
         if {$site eq ""} {
             puts "eco: no free site for a hold cell at [get_full_name $end]"
             continue
@@ -320,13 +343,13 @@ puts [format "eco: windows before, setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 window_sites
 foreach pass {1 2} {
-    if {![balance_windows $window_masters 12]} break
+    if {![balance_windows $window_masters 12 [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]]} break
 }
 set pad_masters {}
 foreach flavor {SL L R} {
     foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { lappend pad_masters ${size}_ASAP7_75t_$flavor }
 }
-puts "eco: [pad_hold $pad_masters 8 40] hold cells added"
+puts "eco: [pad_hold $pad_masters 8 40 150] hold cells added"
 puts [format "eco: windows after, setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

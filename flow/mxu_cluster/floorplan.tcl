@@ -93,6 +93,29 @@ foreach tile $tiles { $tile setPlacementStatus FIRM }
 set halo 1.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The spine beside tile 5 has no rows from the tile's lower edge to the top
+# of its result pins. Every one of the tile's 558 port wires runs down that
+# stretch, which needs all of its vertical tracks (587 nets across y 380 um
+# against about 620 tracks, run 15), so it holds no cells and the grid leaves
+# it too.
+set tile5_box [[$block findInst u_tile5] getBBox]
+set stretch0  [$tile5_box yMin]
+set stretch1  $stretch0
+foreach term [[$block findInst u_tile5] getITerms] {
+    if {[string match rs_data* [[$term getMTerm] getName]]} {
+        set stretch1 [expr {max($stretch1, [[$term getBBox] yMax])}]
+    }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$tile5_box xMax] && [$box yMin] < $stretch1 && [$box yMax] > $stretch0} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts [format "rows: %d removed in the spine from %.1f to %.1f um" $removed [um $stretch0] [um $stretch1]]
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -160,25 +183,17 @@ puts [format "pins: %d weight pins at x %.1f to %.1f um, %d activation pins at x
           [llength $weights] $weight_x [expr {$weight_x + $weight_span}] \
           [llength $activations] $activation_x $front_end_x]
 
-# Results on the notch's vertical edge, on every second M4 track, in two
-# groups level with the channels that hold the FIFO's output register, so
-# that their wires cross the spine straight: the handshake and the low half
-# of the data beside the channel west of the inner corner, the high half
-# beside the channel between tiles 4 and 5.
+# Results on the notch's vertical edge, on consecutive M4 tracks level with
+# the channel west of the inner corner, through which both halves of the
+# FIFO's output leave, so that their wires cross the spine straight. The
+# mouth of the channel below tile 5, where the high half used to leave,
+# carried 541 nets across 531 tracks (run 15).
 set edge_x      [expr {$notch_x - $keep_out}]
-set result_step [expr {2 * $track_pitch}]
 set results     [ports_of {res_ready res_valid res_last res_data*}]
-set low_half    [lrange $results 0 130]
-set high_half   [lrange $results 131 end]
 set low_y       [expr {$notch_y + 0.5}]
-set low_top     [expr {$low_y + ([llength $low_half] - 1) * $result_step}]
-set high_middle [expr {[lindex $west_y 3] - $channel / 2}]
-set high_y      [expr {$high_middle - ([llength $high_half] - 1) * $result_step / 2}]
-set high_top    [expr {$high_middle + ([llength $high_half] - 1) * $result_step / 2}]
-line_of_pins $low_half  M4 [list $edge_x $low_y]  [list $edge_x $low_top]  {-1 0}
-line_of_pins $high_half M4 [list $edge_x $high_y] [list $edge_x $high_top] {-1 0}
-puts [format "pins: %d result pins at y %.1f to %.1f and %.1f to %.1f um" \
-          [llength $results] $low_y $low_top $high_y $high_top]
+set low_top     [expr {$low_y + ([llength $results] - 1) * $track_pitch}]
+line_of_pins $results M4 [list $edge_x $low_y] [list $edge_x $low_top] {-1 0}
+puts [format "pins: %d result pins at y %.1f to %.1f um" [llength $results] $low_y $low_top]
 
 # South edge: the core clock enters under the spine, and the reset and test
 # pins sit beside it under the first tile's port edge. The APB port lies under
@@ -480,16 +495,16 @@ foreach group [$block getGroups] {
 #   results of tiles 0 and 2         south band up over tile 0 to the next one
 #   low half, results of tiles 0-3   up over tile 1 to the FIFO's low half
 #   high half, results of tiles 4-5  down over tile 1 to the FIFO's high half
-#   high half of the FIFO's output   up over tiles 1 and 4 to the upper pins
+#   high half of the FIFO's output   up over tile 1 to the pins
 #
 # Each bit gets a buffer at both ends of its hop, straight above each other,
 # fixed through global placement, and the wire between them is kept as it
 # is, so that no repair buffer pulls it back into the spine. Each set of hops
-# takes its own three rows in a channel. The two sets that cross two tiles
-# (the FIFO's high half down over tiles 4 and 1, and its output up over them)
-# get a third buffer in the channel between, on the rows that the other sets
-# leave there: with two buffers, sign-off read 0.34 to 0.35 ns of slew at the
-# far end of 230 um, against 0.32 ns (run 11).
+# takes its own three rows in a channel. The set that crosses two tiles (the
+# FIFO's high half down over tiles 4 and 1) gets a third buffer in the
+# channel between, on the rows that the other sets leave there: with two
+# buffers, sign-off read 0.34 to 0.35 ns of slew at the far end of 230 um,
+# against 0.32 ns (run 11).
 set hop_cell BUFx4f_ASAP7_75t_R
 set hop_rows 3
 
@@ -678,8 +693,7 @@ hop_set merge  [crossing_inputs chain45hi fifo_high] $far_mouth $upper_channel 2
     $fifo_channel 0
 set outputs {}
 foreach net [output_nets fifo_high] { dict set outputs $net {} }
-hop_set output $outputs                            $far_mouth  $chain_channel 2 $upper_channel 1 \
-    $fifo_channel 1
+hop_set output $outputs                            $far_mouth  $chain_channel 2 $fifo_channel 1
 
 set unplaced [lmap term [$block getBTerms] {
     if {[$term getFirstPinPlacementStatus] ne "NONE"} continue

@@ -112,13 +112,11 @@ pdngen
 # ------------------------------------------------------------------------------
 # Spine beside tile 5
 # ------------------------------------------------------------------------------
-# From the tile's lower edge to the top of its result pins, the spine carries
-# the tile's 256 results down past the 302 bits of the buses that climb to
-# its branches, on its own 12 um. It holds few cells there (7% of its area,
-# mostly repair buffers and end caps), which its M5 straps serve, so the M7
-# straps over it stop short of that stretch and leave it the 40 tracks that
-# they took.
-set m7       [[ord::get_db_tech] findLayer M7]
+# From the tile's lower edge to the top of its result pins, the spine
+# carries the tile's 256 results down past the 302 bits of the buses that
+# climb to its branches, on its own 12 um. That stretch has no rows, so the
+# straps on M5 to M7 and their vias stop short of it and leave it the tracks
+# that they took.
 set tile5    [$block findInst u_tile5]
 set spine_x0 [[[$block findInst u_tile4] getBBox] xMax]
 set spine_x1 [[[$block findInst u_tile3] getBBox] xMin]
@@ -128,6 +126,7 @@ foreach term [$tile5 getITerms] {
     if {![string match rs_data* [[$term getMTerm] getName]]} continue
     set stretch1 [expr {max($stretch1, [[$term getBBox] yMax])}]
 }
+set strap_metals [lmap name {M5 M6 M7} { [ord::get_db_tech] findLayer $name }]
 set cut 0
 foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
@@ -135,19 +134,21 @@ foreach net_name {VDD VSS} {
             if {[$box xCenter] <= $spine_x0 || [$box xCenter] >= $spine_x1} continue
             if {[$box isVia]} {
                 set via [$box getBlockVia]
-                if {$via eq "NULL" || ([$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7)} continue
+                if {$via eq "NULL" || ([$via getTopLayer] ni $strap_metals && [$via getBottomLayer] ni $strap_metals)} continue
                 if {[$box yCenter] > $stretch0 && [$box yCenter] < $stretch1} { odb::dbSBox_destroy $box }
-            } elseif {[$box getTechLayer] eq $m7 && [$box yMin] < $stretch0 && [$box yMax] > $stretch1} {
-                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $wire $m7 $left $bottom $right $stretch0 STRIPE
-                odb::dbSBox_create $wire $m7 $left $stretch1 $right $top STRIPE
-                incr cut
+                continue
             }
+            set metal [$box getTechLayer]
+            if {$metal ni $strap_metals || [$box yMax] <= $stretch0 || [$box yMin] >= $stretch1} continue
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+            odb::dbSBox_destroy $box
+            if {$bottom < $stretch0} { odb::dbSBox_create $wire $metal $left $bottom $right $stretch0 STRIPE }
+            if {$top > $stretch1}    { odb::dbSBox_create $wire $metal $left $stretch1 $right $top STRIPE }
+            incr cut
         }
     }
 }
-puts [format "grid: %d M7 straps over the spine open from %.1f to %.1f um" $cut \
+puts [format "grid: %d straps on M5 to M7 over the spine cut from %.1f to %.1f um" $cut \
           [expr {$stretch0 / double($dbu)}] [expr {$stretch1 / double($dbu)}]]
 
 # ------------------------------------------------------------------------------
