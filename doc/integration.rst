@@ -18,11 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 15 (commit ``fa14d56``). The cluster's own sign-off passes
-its timing checks there, setup by 3.7 ps and hold by 6.0 ps, and is open
+databases of run 16 (commit ``84c65d9``). The cluster's own sign-off passes
+its timing checks there, setup by 5.4 ps and hold by 2.4 ps, and is open
 only on its outline goals, which the sign-off command does not measure
 under their names, and on the tile's level, open for the same reason, as
-run 15 records. Figures
+run 16 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -116,7 +116,8 @@ the block.
 =======
 
 Every signal pin lies on one of three edges. The pins below are read from
-the final DEF of the build of commit 7380abd, and positions are pin centres
+the final DEF of the build of commit 7380abd, the result pins from that of
+commit ``84c65d9`` (run 16), and positions are pin centres
 along their edge. Pins of a bus run in bit order from the first position to
 the last.
 
@@ -148,15 +149,11 @@ the last.
    * - Notch, vertical (x 173.988)
      - ``res_ready``, ``res_valid``, ``res_last``
      - M4
-     - y 240.4 to 240.6
+     - y 240.4 to 240.5
    * - Notch, vertical
-     - ``res_data[127:0]``
+     - ``res_data[255:0]``, on consecutive tracks (48 nm)
      - M4
-     - y 240.7 to 252.9
-   * - Notch, vertical
-     - ``res_data[255:128]``
-     - M4
-     - y 359.7 to 371.9
+     - y 240.5 to 252.8
    * - South (y 0)
      - ``rst_n``, ``test_mode``, ``scan_en``
      - M5
@@ -193,7 +190,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 15, commit ``fa14d56``). The limit on the spread is 5% of the
+record (run 16, commit ``84c65d9``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -208,31 +205,31 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 554.6 ps
-     - 14.7 ps
+     - 564.3 ps
+     - 13.1 ps
      - 1,092
-     - 66.7 ps
-     - 0.6 ps
+     - 72.8 ps
+     - 0.5 ps
      - 84
    * - TT
-     - 439.8 ps
-     - 12.1 ps
+     - 456.1 ps
+     - 8.3 ps
      - 1,092
-     - 50.0 ps
-     - 1.6 ps
+     - 54.8 ps
+     - 0.6 ps
      - 84
    * - FF
-     - 378.8 ps
-     - 11.2 ps
+     - 398.6 ps
+     - 6.8 ps
      - 1,092
-     - 41.7 ps
-     - 2.1 ps
+     - 46.0 ps
+     - 0.6 ps
      - 84
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 15, the committed views
-of commit ``fa14d56``).
+tables' first clock transition is listed below (run 16, the committed views
+of commit ``84c65d9``).
 
 .. list-table::
    :header-rows: 1
@@ -243,20 +240,20 @@ of commit ``fa14d56``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 475 to 623 ps
-     - 45 to 53 ps
-     - 160 and 237 ps
+     - 461 to 639 ps
+     - 49 to 57 ps
+     - 159 and 239 ps
    * - TT
-     - 358 to 483 ps
-     - 36 to 41 ps
-     - 111 and 162 ps
+     - 343 to 519 ps
+     - 40 to 45 ps
+     - 109 and 167 ps
    * - FF
-     - 292 to 410 ps
-     - 31 to 36 ps
-     - 103 and 134 ps
+     - 276 to 452 ps
+     - 35 to 39 ps
+     - 101 and 139 ps
 
-The view gives ``clk`` a minimum period of 659.9 ps at SS, 494.8 ps at TT and
-423.7 ps at FF, all below the 666.7 ps period (run 15). Run 12's view gave
+The view gives ``clk`` a minimum period of 652.3 ps at SS, 476.8 ps at TT and
+409.8 ps at FF, all below the 666.7 ps period (run 16). Run 12's view gave
 673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
 scan input, then missed by.
 
@@ -322,18 +319,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 15, build of commit ``fa14d56``
+     - run 16, build of commit ``84c65d9``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.891% on ``VDD`` (11.9 mV), 2.022% on ``VSS`` (12.7 mV)
-     - run 15, commit ``fa14d56``
+     - 1.743% on ``VDD`` (11.0 mV), 1.799% on ``VSS`` (11.3 mV)
+     - run 16, commit ``84c65d9``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.610% on ``VDD``, 2.768% on ``VSS``
-     - ``make check-ir-sum`` on run 15
+     - 2.425% on ``VDD``, 2.489% on ``VSS``
+     - ``make check-ir-sum`` on run 16
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 570.9 mW (run 15), of which each tile
+the workload run's vector phase is 570.9 mW (run 16), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -426,8 +423,8 @@ its own flat figure for every check and clock, and the check fails where one
 differs by more than 5 ps or has figures on one side only. Up to run 12 the
 tables were read at the 5 fF alone, which put every output 5 to 37 ps early
 in the comparison although the view itself was right. The largest
-difference of each kind, over all 760 ports, is listed below (run 15, build
-of commit ``fa14d56``, view minus flat).
+difference of each kind, over all 760 ports, is listed below (run 16, build
+of commit ``84c65d9``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -438,22 +435,22 @@ of commit ``fa14d56``, view minus flat).
      - TT
      - FF
    * - Setup at the inputs
-     - +2.5 ps (``scan_in[0]``)
-     - +1.4 ps (``scan_in[0]``)
-     - +0.9 ps (``scan_in[0]``)
+     - +2.6 ps (``scan_in[0]``)
+     - +2.3 ps (``scan_in[0]``)
+     - +1.8 ps (``scan_in[0]``)
    * - Hold at the inputs
-     - -1.7 ps (``scan_in[0]``)
-     - -1.2 ps (``scan_in[0]``)
-     - -0.8 ps (``scan_in[0]``)
+     - -2.3 ps (``scan_in[0]``)
+     - -2.0 ps (``scan_in[0]``)
+     - -1.6 ps (``scan_in[0]``)
    * - Latest clock-to-output
-     - +0.9 ps (``scan_out[1]``)
-     - +1.1 ps (``res_data[83]``)
-     - +0.9 ps (``res_data[119]``)
+     - +1.0 ps (``res_data[64]``)
+     - +1.1 ps (``res_data[127]``)
+     - +1.0 ps (``res_data[86]``)
    * - Earliest clock-to-output
-     - -0.7 ps (``res_data[129]``)
-     - -0.5 ps (``res_data[87]``)
-     - -0.4 ps (``res_data[87]``)
+     - -0.7 ps (``res_data[57]``)
+     - -0.6 ps (``res_data[64]``)
+     - -0.4 ps (``res_data[79]``)
 
-The check passes, with no port beyond 2.5 ps. The view can therefore stand
+The check passes, with no port beyond 2.6 ps. The view can therefore stand
 for the cluster in the die's timing at each corner, within the 5 ps that the
 check allows.

@@ -1156,9 +1156,10 @@ tile therefore ride M7 over it between fixed repeater pairs, since the tiles
 use M1 to M6 only.
 
 The weight pins take x 180 to 225 and the activation lanes, in lane order,
-x 231 to 345 on the notch's horizontal edge. The result pins sit on every
-second M4 track of the notch's vertical edge in two groups, level with the
-channels that the chains arrive in (y 240 to 253 and 360 to 372). APB, clock,
+x 231 to 345 on the notch's horizontal edge. The result pins sit on
+consecutive M4 tracks of the notch's vertical edge, level with the channel
+west of the corner (y 240 to 253), through which both halves of the output
+FIFO leave. APB, clock,
 reset and test pins are on the south edge. The port edge of each tile faces
 the spine.
 

@@ -168,6 +168,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,307
      - ``fa14d56``
+   * - 16
+     - cluster
+     - sign-off
+     - +4.4
+     - 0
+     - +3.5
+     - 755
+     - 0
+     - 6,420
+     - ``84c65d9``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -192,10 +202,11 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 13, ECO setup and hold windows, scan inputs: ``13_cluster_eco_windows.rst``
 - Run 14, the ECO judged on sign-off's extraction: ``14_cluster_eco_extraction.rst``
 - Run 15, global-route overflow at three cuts: ``15_cluster_congestion_cuts.rst``
+- Run 16, result pins beside one channel, the stretch beside tile 5 emptied: ``16_cluster_result_pins.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` from the final of
-commit ``fa14d56``, run 15; ``mxu_tile_routed.png`` from the tile's final of
+commit ``84c65d9``, run 16; ``mxu_tile_routed.png`` from the tile's final of
 ``003a282``, unchanged since). The file ``signoff.csv`` is written by the
 sign-off command's ``--record`` option, from the tile's run of record 05 and
-the cluster's run of record 15.
+the cluster's run of record 16.
