@@ -139,9 +139,15 @@ meets setup by 34.7 ps before its ECO.
 =======
 
 - The global route after the tree still overflows by 755 tracks: 231 just
-  above the emptied stretch beside tile 5, where the repair buffers that
-  stood in it now stand, 214 in the front band's neck (489 nets across 508
-  tracks in run 15) and about 110 at the mouth below tile 5.
+  above the emptied stretch beside tile 5, where the legalizer put 99 of
+  the buffers that the repair gave the tile's result pins, so that their
+  wires cross the stretch twice, 214 in the front band's neck (489 nets
+  across 508 tracks in run 15) and about 110 at the mouth below tile 5. A
+  trial on this commit that started those buffers below the stretch before
+  legalization (157 of them) took the overflow above it from 231 to 28
+  tracks and the trial route before the tree to 459, but the global route
+  after the tree overflowed by 764, 319 of them in the neck, so it was not
+  taken.
 - Margins: setup +5.4 ps and hold +2.4 ps at sign-off, on the weight port,
   whose setup and hold together span 9 to 15 ps at each end.
 - Placement by regions that stay.
