@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
+lower_result_buffers
 detailed_placement
 improve_placement
 
@@ -14,6 +15,7 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 120
 repair_electrical 25
+lower_result_buffers
 detailed_placement
 global_connect
 check_placement -verbose

@@ -42,6 +42,8 @@ dict for {index pair} $ends {
 }
 puts "hops: [dict size $ends] south hops under their drivers"
 
+lower_result_buffers
+
 # The hop buffers were fixed only to anchor the buses that cross the tiles,
 # and are now legalized with the other cells.
 foreach inst [$block getInsts] {

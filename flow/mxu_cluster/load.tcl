@@ -85,6 +85,58 @@ proc repair_electrical {slew_margin} {
 }
 
 # ------------------------------------------------------------------------------
+# Tile 5's result buffers below its stretch
+# ------------------------------------------------------------------------------
+# The spine beside tile 5 has no rows from the tile's lower edge to the top of
+# its result pins, and the placer stood the buffers that it gave those pins
+# at the stretch's top: 157 in run 16, whose wires then ran up past the pins
+# and down again, and the global route after the tree overflowed by 231
+# tracks just above the stretch. Their loads are the gather's registers
+# below it, so each buffer on the way from a result pin, up to three deep,
+# starts just below the stretch before it is legalized.
+proc lower_result_buffers {} {
+    set block [ord::get_db_block]
+    set tile5 [$block findInst u_tile5]
+    set box5  [$tile5 getBBox]
+    set spine_x0 [$box5 xMax]
+    set spine_x1 [[[$block findInst u_tile3] getBBox] xMin]
+    set stretch0 [$box5 yMin]
+    set stretch1 $stretch0
+    foreach term [$tile5 getITerms] {
+        if {[string match rs_data* [[$term getMTerm] getName]]} {
+            set stretch1 [expr {max($stretch1, [[$term getBBox] yMax])}]
+        }
+    }
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {$stretch1 + 10 * $dbu}]
+    set below [expr {$stretch0 - $dbu}]
+    set nets {}
+    foreach term [$tile5 getITerms] {
+        if {[string match rs_* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+    }
+    set moved 0
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {$inst eq $tile5 || ![$term isInputSignal] || [$inst isFixed]} continue
+                lassign [$inst getLocation] x y
+                if {$x < $spine_x0 || $x >= $spine_x1 || $y < $stretch0 || $y > $reach} continue
+                $inst setLocation $x $below
+                incr moved
+                if {[[$inst getMaster] isSequential]} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    puts "stretch: $moved cells on tile 5's result wires start below the stretch"
+}
+
+# ------------------------------------------------------------------------------
 # Stage results
 # ------------------------------------------------------------------------------
 proc save_stage {} {
