@@ -18,11 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 16 (commit ``84c65d9``). The cluster's own sign-off passes
-its timing checks there, setup by 5.4 ps and hold by 2.4 ps, and is open
+databases of run 17 (commit ``99d5f1a``). The cluster's own sign-off passes
+its timing checks there, setup by 7.6 ps and hold by 6.1 ps, and is open
 only on its outline goals, which the sign-off command does not measure
 under their names, and on the tile's level, open for the same reason, as
-run 16 records. Figures
+run 17 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -190,7 +190,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 16, commit ``84c65d9``). The limit on the spread is 5% of the
+record (run 17, commit ``99d5f1a``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -205,31 +205,31 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 564.3 ps
-     - 13.1 ps
+     - 523.5 ps
+     - 11.3 ps
      - 1,092
-     - 72.8 ps
-     - 0.5 ps
+     - 76.1 ps
+     - 0.4 ps
      - 84
    * - TT
-     - 456.1 ps
-     - 8.3 ps
+     - 409.2 ps
+     - 9.6 ps
      - 1,092
-     - 54.8 ps
-     - 0.6 ps
+     - 57.6 ps
+     - 0.4 ps
      - 84
    * - FF
-     - 398.6 ps
-     - 6.8 ps
+     - 348.2 ps
+     - 9.1 ps
      - 1,092
-     - 46.0 ps
-     - 0.6 ps
+     - 48.5 ps
+     - 0.4 ps
      - 84
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 16, the committed views
-of commit ``84c65d9``).
+tables' first clock transition is listed below (run 17, the committed views
+of commit ``24cc88e``, written from the build of ``99d5f1a``).
 
 .. list-table::
    :header-rows: 1
@@ -240,20 +240,21 @@ of commit ``84c65d9``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 461 to 639 ps
-     - 49 to 57 ps
-     - 159 and 239 ps
+     - 468 to 592 ps
+     - 53 to 61 ps
+     - 159 and 234 ps
    * - TT
-     - 343 to 519 ps
-     - 40 to 45 ps
-     - 109 and 167 ps
+     - 349 to 454 ps
+     - 43 to 48 ps
+     - 111 and 161 ps
    * - FF
-     - 276 to 452 ps
-     - 35 to 39 ps
-     - 101 and 139 ps
+     - 282 to 383 ps
+     - 38 to 42 ps
+     - 104 and 133 ps
 
-The view gives ``clk`` a minimum period of 652.3 ps at SS, 476.8 ps at TT and
-409.8 ps at FF, all below the 666.7 ps period (run 16). Run 12's view gave
+The view gives ``clk`` a minimum period of 635.0 ps at SS, 470.4 ps at TT and
+402.3 ps at FF, all below the 666.7 ps period (run 17; 652.3 ps at SS in run
+16). Run 12's view gave
 673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
 scan input, then missed by.
 
@@ -319,18 +320,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 16, build of commit ``84c65d9``
+     - run 17, build of commit ``99d5f1a``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.743% on ``VDD`` (11.0 mV), 1.799% on ``VSS`` (11.3 mV)
-     - run 16, commit ``84c65d9``
+     - 1.731% on ``VDD`` (10.9 mV), 1.845% on ``VSS`` (11.6 mV)
+     - run 17, commit ``99d5f1a``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.425% on ``VDD``, 2.489% on ``VSS``
-     - ``make check-ir-sum`` on run 16
+     - 2.410% on ``VDD``, 2.547% on ``VSS``
+     - ``make check-ir-sum`` on run 17
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 570.9 mW (run 16), of which each tile
+the workload run's vector phase is 570.4 mW (run 17), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -423,8 +424,8 @@ its own flat figure for every check and clock, and the check fails where one
 differs by more than 5 ps or has figures on one side only. Up to run 12 the
 tables were read at the 5 fF alone, which put every output 5 to 37 ps early
 in the comparison although the view itself was right. The largest
-difference of each kind, over all 760 ports, is listed below (run 16, build
-of commit ``84c65d9``, view minus flat).
+difference of each kind, over all 760 ports, is listed below (run 17, build
+of commit ``99d5f1a``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -435,22 +436,22 @@ of commit ``84c65d9``, view minus flat).
      - TT
      - FF
    * - Setup at the inputs
-     - +2.6 ps (``scan_in[0]``)
-     - +2.3 ps (``scan_in[0]``)
-     - +1.8 ps (``scan_in[0]``)
+     - +2.5 ps (``scan_in[0]``)
+     - +1.9 ps (``scan_in[0]``)
+     - +1.2 ps (``scan_in[0]``)
    * - Hold at the inputs
-     - -2.3 ps (``scan_in[0]``)
-     - -2.0 ps (``scan_in[0]``)
-     - -1.6 ps (``scan_in[0]``)
+     - -2.1 ps (``scan_in[0]``)
+     - -1.7 ps (``scan_in[0]``)
+     - -1.0 ps (``scan_in[0]``)
    * - Latest clock-to-output
-     - +1.0 ps (``res_data[64]``)
-     - +1.1 ps (``res_data[127]``)
-     - +1.0 ps (``res_data[86]``)
+     - +0.9 ps (``res_data[71]``)
+     - +1.1 ps (``res_data[93]``)
+     - +1.0 ps (``res_data[95]``)
    * - Earliest clock-to-output
-     - -0.7 ps (``res_data[57]``)
-     - -0.6 ps (``res_data[64]``)
-     - -0.4 ps (``res_data[79]``)
+     - -0.7 ps (``res_data[36]``)
+     - -0.5 ps (``res_data[105]``)
+     - -0.4 ps (``res_data[115]``)
 
-The check passes, with no port beyond 2.6 ps. The view can therefore stand
+The check passes, with no port beyond 2.5 ps. The view can therefore stand
 for the cluster in the die's timing at each corner, within the 5 ps that the
 check allows.
