@@ -155,6 +155,11 @@ below tile 5) carry 95 to 100% of their tracks in every build since run 15,
 and the global route's count at the neck moved by up to 195 tracks between
 builds that left the neck as it was.
 
+The global route after the tree stopped removing overflow by itself after
+24 of its 50 rounds, gaining next to nothing. Run again on this build's
+tree with 100 and with 300 rounds, it ended at 672 and 650 tracks, so more
+effort from the global router does not remove it either.
+
 5. Run of record
 ================
 
