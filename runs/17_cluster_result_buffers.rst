@@ -10,8 +10,8 @@ Run 16 left the global route after the tree 755 tracks over capacity: 231
 just above the row-free stretch of the spine beside tile 5, 214 in the front
 band's neck at the inner corner, and about 110 at the mouth of the channel
 below tile 5. This run takes the first of these away, tries two ways at the
-neck, and tries to keep the floorplan's regions through legalization, which
-the closure plan asks for (placement that repeats). Every trial starts from
+neck, and tries twice to keep the floorplan's regions through legalization,
+which the closure plan asks for (placement that repeats). Every trial starts from
 the head of run 16, ``39c6c36``; the tile's views are unchanged.
 
 1. Change (``99d5f1a``)
@@ -78,6 +78,12 @@ route.
      - -1,444.6
      - not run
      - everywhere; see section 3
+   * - K2: as G, every row in a region and each cell in the region under
+       it, the groups only while a legalization runs
+     - 406
+     - -19.6
+     - 1,131
+     - neck 379, above the stretch 0, mouth 155, tile 4's foot 265
 
 The places are 12 um squares or pairs of them: the neck at x 180 to 192 um
 and y 228 to 240 um, east of it x 192 to 204 um and y 216 to 240 um, above the stretch x 156 to
@@ -115,6 +121,19 @@ go: ``u_bcast.bc_overwrite[3]``, for one, moved from (171.9, 124.9) to
 (112.3, 8.1) um. The trial route overflowed by 94,676 tracks and setup read
 -1,444.6 ps (the gather's corner valid into the FIFO, through 28 buffers and
 1,861 um of wire). K was stopped there.
+
+Trial K2 gave every row a region: the floorplan's boxes, snapped to whole
+rows, and one more region made of the rows outside them. Before each
+legalization every cell joined the region under its centre (or the nearest,
+for the 531 to 585 that global placement and the repairs left where no row
+is), and after it the groups were taken off again, since with them in place
+the placement stage's setup repair took back every rebuild of a long path
+(-315.9 ps on the trial route in a first try). K2's legalizations moved cells
+as far as those of G (17,643 um in all, at most 85.3 um), so regions can
+stay through legalization once they cover every row; but its trial route
+read 406 tracks and -19.6 ps, the route after the tree 1,131 tracks and
+-82.0 ps (G: -39.6 ps), and its ECO ended at -8.8 ps of setup. It was not
+taken.
 
 The regions therefore place the units in global placement and are taken off
 before the first legalization, as before. On run 16's final database,
@@ -253,4 +272,6 @@ repair rounds met them (+6.3 ps) before its hold and window passes. In run
   design before its ECO, on the column masks of tiles 4 and 5 led round the
   neck (section 5); the 95th percentile was within 32.5 ps.
 - Regions place the units in global placement and come off before the first
-  legalization; kept through it, they broke the placement (section 3).
+  legalization; kept through it with the rest of the rows unassigned, they
+  broke the placement, and kept with every row assigned, the routed design
+  missed setup after its ECO (section 3).
