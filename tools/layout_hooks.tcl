@@ -42,6 +42,12 @@ proc layout_net_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
 
+# Greatest wire length of nets, in um: the routers route them first and lead
+# other nets round a crowded cut instead.
+proc layout_net_length {nets length} {
+    set_net_routing -max_length $length $nets
+}
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
