@@ -48,6 +48,49 @@ puts "global route: [llength $test_nets] nets of the test mode on M5 to M7"
 layout_net_layers [get_nets $test_nets] M5-M7
 
 # ------------------------------------------------------------------------------
+# Long nets
+# ------------------------------------------------------------------------------
+# In run 17 the detailed route led eight nets of 87 to 103 um round the front
+# band's crowded neck, down over tile 3 on M7 and back up the spine, with 316
+# to 328 um of wire each, although their global routes ran straight. Seven of
+# them carried column masks to tiles 4 and 5, whose setup the tree's estimate
+# read at +161.6 ps and the routed design at -164.5 ps. Every signal net of
+# two to five pins whose pins span 40 um or more is now held to about its
+# shortest route (half as much again for two pins, twice for more, plus
+# 40 um), so that the routers lead shorter nets round a crowded cut instead.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+           + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set held_layers [dict create]
+foreach name [concat $clock_nets $test_nets] { dict set held_layers $name 1 }
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $held_layers [$net getName]]} continue
+    set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+    if {$pins < 2 || $pins > 5} continue
+    set span [net_span $net]
+    if {$span < 40.0} continue
+    set stretch [expr {$pins == 2 ? 1.5 : 2.0}]
+    layout_net_length [get_nets [$net getName]] [expr {$stretch * $span + 40.0}]
+    incr held
+}
+puts "global route: $held long nets held to about their shortest route"
+
+# ------------------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------------------
 # Overflow is reported, not fatal. The summary carries it, and CI fails on it
