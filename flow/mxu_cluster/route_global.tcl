@@ -48,6 +48,61 @@ puts "global route: [llength $test_nets] nets of the test mode on M5 to M7"
 layout_net_layers [get_nets $test_nets] M5-M7
 
 # ------------------------------------------------------------------------------
+# M7 straps over the spine
+# ------------------------------------------------------------------------------
+# A routing cell over a pair of M5 and M7 straps in the spine keeps 14 or 15
+# of the 30 or 31 vertical tracks of the others, and on run 17's database
+# the global route after the tree overflowed most in those columns: by 181
+# tracks at tile 4's foot, where the buses to tiles 4 and 5 climb past tile
+# 4's own result wires, and by 169 at the mouth of the channel below tile 5,
+# where tile 5's results turn west and those buses still climb. The M7
+# straps there give way once the tree stands, so that the placement and the
+# tree stay those that the earlier stages judged (cut in the grid itself,
+# the straps changed the placement, and the tree then put the activation
+# port's registers 57 ps after the port reference at FF, run 18):
+# - over the mouth, from tile 4's upper edge to tile 5's lower edge, both
+#   pairs; the spine's rails there are fed by its M5 straps and by the
+#   channel's M6 straps, which run west to the M7 straps over the channel;
+# - beside tile 4, from the notch to its upper edge, the eastern pair; the
+#   spine's M6 straps there take their current from the western pair.
+proc cut_straps {names x0 x1 y0 y1} {
+    set block  [ord::get_db_block]
+    set metals [lmap name $names { [ord::get_db_tech] findLayer $name }]
+    set cut 0
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box xCenter] <= $x0 || [$box xCenter] >= $x1} continue
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL" || ([$via getTopLayer] ni $metals && [$via getBottomLayer] ni $metals)} continue
+                    if {[$box yCenter] > $y0 && [$box yCenter] < $y1} { odb::dbSBox_destroy $box }
+                    continue
+                }
+                set metal [$box getTechLayer]
+                if {$metal ni $metals || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+                odb::dbSBox_destroy $box
+                if {$bottom < $y0} { odb::dbSBox_create $wire $metal $left $bottom $right $y0 STRIPE }
+                if {$top > $y1}    { odb::dbSBox_create $wire $metal $left $y1 $right $top STRIPE }
+                incr cut
+            }
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "global route: %d straps on %s over the spine cut from %.1f to %.1f um" \
+              $cut [join $names ,] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+set block    [ord::get_db_block]
+set tile4    [[$block findInst u_tile4] getBBox]
+set tile5    [[$block findInst u_tile5] getBBox]
+set spine_x0 [$tile4 xMax]
+set spine_x1 [[[$block findInst u_tile3] getBBox] xMin]
+set notch_y  [[[$block findInst u_tile1] getBBox] yMax]
+cut_straps {M7} $spine_x0 $spine_x1 [$tile4 yMax] [$tile5 yMin]
+cut_straps {M7} [expr {($spine_x0 + $spine_x1) / 2}] $spine_x1 $notch_y [$tile4 yMax]
+
+# ------------------------------------------------------------------------------
 # Long nets
 # ------------------------------------------------------------------------------
 # In run 17 the detailed route led eight nets of 87 to 103 um round the front
