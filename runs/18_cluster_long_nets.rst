@@ -153,8 +153,12 @@ the hold check, with the timer's early and late derates, and
 ``signoff run --only slack,electrical,clocks`` read hold at FF -26.0 ps
 (108 ends, ``act_data[41]`` worst, -14.8 ps at TT), and slews of 0.51 ns at
 the scan-enable pins of two of the output FIFO's clock gate copies. The
-flow's ECO ended at setup -0.6 ps and hold -21.9 ps on the same ends. S
-was not taken.
+flow's ECO ended at setup -0.6 ps and hold -21.9 ps on the same ends: its
+hold pass found no free site within its reach beside 16 of the
+activation port's registers, whose rows in the front band are full. S was
+not taken. This is a weakness of the flow that the trial shows: a change
+that moves the tree can leave the activation port's hold at FF to a hold
+pass that has no room there.
 
 S2 cuts the same straps after the tree, so that only the routes change.
 Its foot keeps more overflow than S's (89 against 11 tracks), since the
@@ -256,7 +260,10 @@ The project's own checks on the same build:
   with another placement whose tree missed hold at the activation port.
   The specification's 12 um channels and the outline leave no wider band.
 - Regions place the units in global placement and come off before the
-  first legalization (run 17, section 3).
+  first legalization (run 17, section 3), and a change that moves the
+  tree still moves the port registers' clocks by tens of picoseconds: in
+  trial S the ECO's hold pass found no room beside 16 of the activation
+  port's registers (section 3).
 - The global route's clock estimate reads the registers 55 to 118 ps later
   than extraction (section 4), so the flow still repairs nothing on the
   global routes.
