@@ -48,6 +48,13 @@ proc layout_net_length {nets length} {
     set_net_routing -max_length $length $nets
 }
 
+# Estimates of wire resistance and capacitance from the extraction rules,
+# the figures that the extraction of the routed design will use, in place
+# of the platform's one figure a layer.
+proc layout_estimate_by_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
