@@ -9,7 +9,11 @@ set block [ord::get_db_block]
 # Placed stages are timed on estimated wires, global routes on their guides
 # and detailed routes on extracted parasitics, as in the stage reports.
 switch -- $stage {
-    route_global { set wires global_route; estimate_parasitics -global_routing }
+    route_global {
+        set wires global_route
+        layout_estimate_by_rules $platform/rcx_patterns.rules
+        estimate_parasitics -global_routing
+    }
     route        -
     eco          -
     final        { set wires extraction; layout_extract $platform/rcx_patterns.rules }

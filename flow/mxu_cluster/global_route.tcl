@@ -12,6 +12,8 @@ source [file dirname [info script]]/route_layers.tcl
 # The clock tree is not built yet, so the route is a trial of the placement:
 # overflow is reported, not fatal, and the crowded places are written out.
 global_route -verbose -allow_congestion -congestion_report_file $output/congestion.txt
+# Timed with the extraction rules, as the global route after the tree is.
+layout_estimate_by_rules $platform/rcx_patterns.rules
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------

@@ -152,6 +152,12 @@ puts "global route: $held long nets held to about their shortest route"
 # unless the pending list holds the row, since the detailed route has so far
 # closed what the global route leaves.
 global_route -verbose -allow_congestion -congestion_report_file $output/congestion.txt
+
+# The global routes are timed with the extraction rules. With the platform's
+# one figure a layer, the clock read the top's registers 55 to 118 ps later
+# than extraction of the routed design did (run 18, build of 0e123dc), its
+# trunk's wires about half again as slow; with the rules, within 12 ps.
+layout_estimate_by_rules $platform/rcx_patterns.rules
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
@@ -172,10 +178,11 @@ if {$antennas} {
 # ------------------------------------------------------------------------------
 # No repair here
 # ------------------------------------------------------------------------------
-# On the global routes the clock estimate reads the registers 100 to 200 ps
-# later and twice as spread as extraction does, and repair on it made setup
+# On the global routes the clock estimate read the registers 100 to 200 ps
+# later and twice as spread as extraction did, and repair on it made setup
 # worse (run 09). Setup and hold are repaired on extracted parasitics after
-# the detailed route.
+# the detailed route; the estimate on the extraction rules has not yet been
+# tried for repair.
 puts [format "global route: setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Placed stages are timed on estimated wires, global routes on their guides
-# and detailed routes on extracted parasitics.
+# with the extraction rules, and detailed routes on extracted parasitics.
 switch -- $stage {
-    route_global { estimate_parasitics -global_routing }
+    route_global {
+        layout_estimate_by_rules $platform/rcx_patterns.rules
+        estimate_parasitics -global_routing
+    }
     route        -
     final        { layout_extract $platform/rcx_patterns.rules }
     default      { estimate_parasitics -placement }
