@@ -194,9 +194,30 @@ top registers' clock arrival at SS)::
 The worst setup, its 95th percentile, hold and the clock after the tree
 now read within a tenth of the period (66.7 ps) of extraction before the
 ECO: 16.9, 26.1, 2.2 and 18.5 ps (run 17: 217.4, 32.5, 2.1 and 24.7 ps).
-The global route's own estimate stays outside it, with the clock read 55
-to 118 ps late, as in run 17; the flow repairs nothing there (run 09). The
-build of ``83f41cd`` alone read 25.7, 31.9, 4.6 and 29.1 ps.
+The build of ``83f41cd`` alone read 25.7, 31.9, 4.6 and 29.1 ps. The
+global route's estimate stayed outside it, with the clock read 55 to
+118 ps late, as in run 17: the platform gives each layer one resistance
+and capacitance, and on the clock's trunk it made the wires about half
+again as slow as extraction does (23.3 against 17.0 ps on the trunk's
+first wire to ``u_ingress.main_data_q[41]``).
+
+Since ``cbb818e`` the global routes, the trial route of the placement
+included, are timed with the extraction rules that the routed design is
+extracted with (``layout_estimate_by_rules``, a hook in ``tools/``). The
+stages repair nothing on that estimate, so the databases stay as they were:
+a build of ``cbb818e`` gave DEFs of the global route, the detailed route
+and the final stage identical to those of ``0e123dc``, and
+``make correlate-cluster`` on it read::
+
+   route_global  global_route       11.2     89.1    -20.5    485.9    502.2    543.0
+
+   less route
+   route_global  global_route      -24.8     -9.5     -1.1    -11.5     -1.9      8.1
+
+so the global route's estimate too reads within a tenth of the period of
+extraction, by 24.8 ps at the worst setup and 11.5 ps at the clock. The
+trial route of the placement reads setup +35.3 ps on the same estimate
+(+23.5 ps before).
 
 5. Run of record
 ================
@@ -264,6 +285,6 @@ The project's own checks on the same build:
   tree still moves the port registers' clocks by tens of picoseconds: in
   trial S the ECO's hold pass found no room beside 16 of the activation
   port's registers (section 3).
-- The global route's clock estimate reads the registers 55 to 118 ps later
-  than extraction (section 4), so the flow still repairs nothing on the
-  global routes.
+- The flow still repairs nothing on the global routes; their estimate now
+  reads within a tenth of the period of extraction (section 4), but repair
+  on it has not been tried.
