@@ -219,6 +219,16 @@ extraction, by 24.8 ps at the worst setup and 11.5 ps at the clock. The
 trial route of the placement reads setup +35.3 ps on the same estimate
 (+23.5 ps before).
 
+Trial H (from ``5a5751e``, not taken) repaired hold on the global routes
+with that estimate and the flow's 10 ps margin, before the detailed route.
+It added 2,342 hold buffers on 653 ends (39,218 cells at the end against
+37,051) and left hold at -5.4 ps on its own estimate; the routed design
+read setup +6.8 ps and hold -15.3 ps before the ECO (run 18: +36.0 and
+-19.4 ps), the global route after the tree 186 tracks over, and the flow's
+final setup +4.8 ps and hold +9.9 ps (run 18: +6.7 and +9.1 ps). The ECO
+on extracted wires closes the same hold with about 450 cells, so hold stays
+repaired there.
+
 5. Run of record
 ================
 
@@ -285,6 +295,8 @@ The project's own checks on the same build:
   tree still moves the port registers' clocks by tens of picoseconds: in
   trial S the ECO's hold pass found no room beside 16 of the activation
   port's registers (section 3).
-- The flow still repairs nothing on the global routes; their estimate now
-  reads within a tenth of the period of extraction (section 4), but repair
-  on it has not been tried.
+- The flow still repairs nothing on the global routes, although their
+  estimate now reads within a tenth of the period of extraction: hold
+  repair there (trial H, section 4) cost 2,342 buffers and 29 ps of setup
+  before the ECO for no gain; setup repair there has not been tried, since
+  the global routes read setup met.
