@@ -180,6 +180,75 @@ foreach index {0 1 2 3 4 5} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold at the tiles' result outputs
+# ------------------------------------------------------------------------------
+# With a tile's clock aimed at the top's mean, its result outputs switch 196
+# to 238 ps after its clock pin at FF, about when the result stage's clock
+# arrives, so the hold repair gave nearly every one of the 1,024 result bits a
+# buffer: 595 of the flow's 1,432 hold buffers, 260 of them in the spine at
+# tile 4's foot, where the global route overflowed most (run 18). Those
+# outputs had 78 to 243 ps of setup to spare at SS, and the tiles' inputs at
+# least 90 ps of hold at FF. Each tile's clock pin therefore gets further
+# buffers, one at a time, while its result outputs miss the hold that the
+# repair aims at by more than half a buffer, as long as they keep 130 ps of
+# setup at SS (above the 120 ps that the setup repair keeps in hand, so that
+# the delay gives it no work) and the tile's other pins keep 30 ps of hold at
+# FF. The result stages' own clocks stay where the tree put them.
+# In run 19 tiles 0 to 4 took one to two buffers each and tile 5, whose
+# results have the least setup, none; the repair after the tree then added
+# 877 hold cells (1,432 in run 18), 4 of them at tile 4's foot, and the
+# global route's overflow there fell from 89 tracks to 9.
+proc worst_slack {side scene pins direction} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene $direction $pins]
+    if {![llength $paths]} { error "clock tree: no $side path [string trimleft $direction -] [get_full_name [lindex $pins 0]]" }
+    get_property [lindex $paths 0] slack
+}
+
+set result_hold  [expr {$::env(HOLD_MARGIN) + 10.0}]
+set result_setup 130.0
+set input_hold   30.0
+set leads [open $output/tile_result_hold.txt w]
+puts $leads [format "%-8s %9s %9s %9s %9s %9s %9s %8s" tile hold_FF setup_SS in_hold hold_FF setup_SS in_hold buffers]
+foreach index {0 1 2 3 4 5} {
+    set inst    [$block findInst u_tile$index]
+    set outputs [get_pins u_tile$index/rs_data*]
+    set inputs  {}
+    foreach pin [get_pins u_tile$index/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {clk scan_en test_mode}} {
+            lappend inputs $pin
+        }
+    }
+    set measure {}
+    foreach {side scene pins direction} [list min fast $outputs -from max slow $outputs -from min fast $inputs -to] {
+        lappend measure [worst_slack $side $scene $pins $direction]
+    }
+    set before  $measure
+    set count   0
+    set step_ff 25.0
+    set step_ss 40.0
+    while {[lindex $measure 0] < $result_hold - $step_ff / 2} {
+        if {[lindex $measure 1] - $step_ss < $result_setup || [lindex $measure 2] - $step_ff < $input_hold} break
+        if {[incr count] > 4} { error "clock tree: u_tile$index results still miss hold after 4 buffers" }
+        lassign [[$inst findITerm clk] getAvgXY] - x y
+        set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins u_tile$index/clk] \
+                        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                        -buffer_name clkdelay_result$index -net_name clknet_delay_result$index]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        set last    $measure
+        set measure {}
+        foreach {side scene pins direction} [list min fast $outputs -from max slow $outputs -from min fast $inputs -to] {
+            lappend measure [worst_slack $side $scene $pins $direction]
+        }
+        set step_ff [expr {max(1.0, [lindex $measure 0] - [lindex $last 0])}]
+        set step_ss [expr {max(1.0, [lindex $last 1] - [lindex $measure 1])}]
+    }
+    puts $leads [format "u_tile%d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %8d" $index {*}$before {*}$measure $count]
+}
+close $leads
+puts [read [open $output/tile_result_hold.txt]]
+
+# ------------------------------------------------------------------------------
 # Timing repair at both corners
 # ------------------------------------------------------------------------------
 # Hold is repaired at the fast corner with a margin, since the tiles' views
