@@ -145,6 +145,30 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: $held long nets held to about their shortest route"
 
+# The clock tree's trunk nets are held closer still. In a trial that left
+# the placement and the tree of run 18 as they were (trial R), the routers
+# led the trunk net clknet_10_3_0_clk, three pins 155 um apart, over 244 um
+# of wire (181 um in run 18) and clknet_10_1_0_clk, two pins 127 um apart,
+# over 167 um: the slew at the next buffer doubled, every register below it
+# was clocked 27 ps later at SS than the tree had been built for, and the
+# ECO ended at -6.0 ps of setup (weight port) and -2.6 ps of hold. With the
+# bounds below, the same trial ended at +2.9 and +9.8 ps. In run 18 no trunk net of up to six pins took more than 1.27 times
+# its span. Each is now held to 1.1 times its span plus 15 um for two pins,
+# and 1.2 times plus 15 um for three to six. The routers take the bound as a
+# goal: in run 19 the longest, clknet_10_3_0_clk again, took 206 um.
+set trunks 0
+foreach name $clock_nets {
+    set net  [$block findNet $name]
+    set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+    if {$pins < 2 || $pins > 6} continue
+    set span [net_span $net]
+    if {$span < 40.0} continue
+    set length [expr {$pins == 2 ? 1.1 * $span + 15.0 : 1.2 * $span + 15.0}]
+    layout_net_length [get_nets $name] $length
+    incr trunks
+}
+puts "global route: $trunks clock trunk nets held to about their shortest route"
+
 # ------------------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------------------
