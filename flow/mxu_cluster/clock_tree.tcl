@@ -262,7 +262,7 @@ repair_electrical 25
 layout_repair_setup_copies 120
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 120
 repair_electrical 25
-lower_result_buffers
+lower_result_buffers 8
 detailed_placement
 global_connect
 check_placement -verbose

@@ -94,7 +94,19 @@ proc repair_electrical {slew_margin} {
 # tracks just above the stretch. Their loads are the gather's registers
 # below it, so each buffer on the way from a result pin, up to three deep,
 # starts just below the stretch before it is legalized.
-proc lower_result_buffers {} {
+#
+# Legalized so, the buffers and the repair's cells on the same wires filled
+# the channel's top 3 um beside the spine (about 400 cells at x 150 to
+# 174 um), and the global route after the tree overflowed by 62 tracks in
+# just those rows, while the rows 4 to 9 um below held a few cells each
+# (trial R, run 19). Once the tree stands, they are spread over the given
+# number of rows, 1 um apart below the stretch, in turn, those already in
+# its top 3 um included. The placement and the tree before it stay as they
+# were: spread from the global placement on, the buffers changed the tree,
+# and the weight port's setup after the ECO fell to -14.7 ps, behind the
+# larger hold cells that the new tree needed (run 19). Spread after the
+# tree, over eight rows, they left 8 tracks of overflow there (run 19).
+proc lower_result_buffers {{rows 1}} {
     set block [ord::get_db_block]
     set tile5 [$block findInst u_tile5]
     set box5  [$tile5 getBBox]
@@ -109,7 +121,9 @@ proc lower_result_buffers {} {
     }
     set dbu   [$block getDbUnitsPerMicron]
     set reach [expr {$stretch1 + 10 * $dbu}]
-    set below [expr {$stretch0 - $dbu}]
+    set below {}
+    for {set step 1} {$step <= $rows} {incr step} { lappend below [expr {$stretch0 - $step * $dbu}] }
+    set floor [expr {$rows > 1 ? $stretch0 - 3 * $dbu : $stretch0}]
     set nets {}
     foreach term [$tile5 getITerms] {
         if {[string match rs_* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
@@ -122,8 +136,8 @@ proc lower_result_buffers {} {
                 set inst [$term getInst]
                 if {$inst eq $tile5 || ![$term isInputSignal] || [$inst isFixed]} continue
                 lassign [$inst getLocation] x y
-                if {$x < $spine_x0 || $x >= $spine_x1 || $y < $stretch0 || $y > $reach} continue
-                $inst setLocation $x $below
+                if {$x < $spine_x0 || $x >= $spine_x1 || $y < $floor || $y > $reach} continue
+                $inst setLocation $x [lindex $below [expr {$moved % $rows}]]
                 incr moved
                 if {[[$inst getMaster] isSequential]} continue
                 foreach out [$inst getITerms] {
