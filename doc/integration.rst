@@ -18,11 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 18 (commit ``0e123dc``). The cluster's own sign-off passes
-its timing checks there, setup by 7.6 ps and hold by 7.9 ps, and is open
+databases of run 19 (commit ``8b6d07a``). The cluster's own sign-off passes
+its timing checks there, setup by 5.2 ps and hold by 8.0 ps, and is open
 only on its outline goals, which the sign-off command does not measure
 under their names, and on the tile's level, open for the same reason, as
-run 18 records. Figures
+run 19 records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -190,7 +190,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 18, commit ``0e123dc``). The limit on the spread is 5% of the
+record (run 19, commit ``8b6d07a``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -205,31 +205,31 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 522.2 ps
-     - 12.0 ps
+     - 521.6 ps
+     - 15.8 ps
      - 1,092
-     - 75.9 ps
-     - 0.5 ps
+     - 75.7 ps
+     - 0.4 ps
      - 84
    * - TT
-     - 406.3 ps
-     - 9.2 ps
+     - 407.8 ps
+     - 13.7 ps
      - 1,092
-     - 57.5 ps
-     - 0.5 ps
+     - 57.4 ps
+     - 0.4 ps
      - 84
    * - FF
-     - 344.6 ps
-     - 7.1 ps
+     - 347.0 ps
+     - 13.0 ps
      - 1,092
-     - 48.5 ps
+     - 48.4 ps
      - 0.5 ps
      - 84
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 18, the committed views
-written from the build of ``0e123dc``).
+tables' first clock transition is listed below (run 19, the committed views
+written from the build of ``8b6d07a``).
 
 .. list-table::
    :header-rows: 1
@@ -240,21 +240,25 @@ written from the build of ``0e123dc``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 467 to 595 ps
+     - 468 to 667 ps
      - 53 to 61 ps
-     - 159 and 236 ps
+     - 156 and 252 ps
    * - TT
-     - 348 to 444 ps
+     - 352 to 472 ps
      - 43 to 48 ps
-     - 111 and 162 ps
+     - 111 and 168 ps
    * - FF
-     - 281 to 372 ps
+     - 287 to 391 ps
      - 38 to 42 ps
-     - 104 and 134 ps
+     - 105 and 135 ps
 
-The view gives ``clk`` a minimum period of 631.5 ps at SS, 481.8 ps at TT and
-409.8 ps at FF, all below the 666.7 ps period (run 18; 635.0 ps at SS in run
-17). Run 12's view gave
+The latest ``clk`` arrival is a tile's register: since run 19 the tiles'
+clock pins take one or two more delay buffers, so that their result outputs
+meet hold at the top without hold cells (595 at SS in run 18).
+
+The view gives ``clk`` a minimum period of 644.3 ps at SS, 485.2 ps at TT and
+418.8 ps at FF, all below the 666.7 ps period (run 19; 631.5 ps at SS in run
+18). Run 12's view gave
 673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
 scan input, then missed by.
 
@@ -320,18 +324,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 18, build of commit ``0e123dc``
+     - run 19, build of commit ``8b6d07a``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.729% on ``VDD`` (10.9 mV), 1.852% on ``VSS`` (11.7 mV)
-     - run 18, commit ``0e123dc``
+     - 1.700% on ``VDD`` (10.7 mV), 1.882% on ``VSS`` (11.9 mV)
+     - run 19, commit ``8b6d07a``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.407% on ``VDD``, 2.555% on ``VSS``
-     - ``make check-ir-sum`` on run 18
+     - 2.372% on ``VDD``, 2.593% on ``VSS``
+     - ``make check-ir-sum`` on run 19
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 570.4 mW (run 18), of which each tile
+the workload run's vector phase is 570.5 mW (run 19), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -424,8 +428,8 @@ its own flat figure for every check and clock, and the check fails where one
 differs by more than 5 ps or has figures on one side only. Up to run 12 the
 tables were read at the 5 fF alone, which put every output 5 to 37 ps early
 in the comparison although the view itself was right. The largest
-difference of each kind, over all 760 ports, is listed below (run 18, build
-of commit ``0e123dc``, view minus flat).
+difference of each kind, over all 760 ports, is listed below (run 19, build
+of commit ``8b6d07a``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -436,22 +440,22 @@ of commit ``0e123dc``, view minus flat).
      - TT
      - FF
    * - Setup at the inputs
-     - +2.5 ps (``scan_in[0]``)
-     - +1.9 ps (``scan_in[0]``)
+     - +2.6 ps (``scan_in[0]``)
+     - +2.0 ps (``scan_in[0]``)
      - +1.2 ps (``scan_in[0]``)
    * - Hold at the inputs
      - -2.2 ps (``scan_in[0]``)
-     - -1.7 ps (``scan_in[0]``)
+     - -1.8 ps (``scan_in[0]``)
      - -1.0 ps (``scan_in[0]``)
    * - Latest clock-to-output
-     - +0.9 ps (``res_data[120]``)
-     - +1.1 ps (``res_data[93]``)
-     - +0.9 ps (``res_data[93]``)
+     - +0.9 ps (``res_data[65]``)
+     - +1.1 ps (``res_data[55]``)
+     - +0.9 ps (``res_data[32]``)
    * - Earliest clock-to-output
-     - -0.7 ps (``res_data[77]``)
-     - -0.5 ps (``res_data[105]``)
-     - -0.4 ps (``res_data[105]``)
+     - -0.7 ps (``res_data[71]``)
+     - -0.6 ps (``res_data[119]``)
+     - -0.4 ps (``res_data[107]``)
 
-The check passes, with no port beyond 2.5 ps. The view can therefore stand
+The check passes, with no port beyond 2.6 ps. The view can therefore stand
 for the cluster in the die's timing at each corner, within the 5 ps that the
 check allows.

@@ -198,6 +198,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,245
      - ``0e123dc``
+   * - 19
+     - cluster
+     - sign-off
+     - +3.5
+     - 0
+     - +9.2
+     - 99
+     - 0
+     - 6,234
+     - ``8b6d07a``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -225,11 +235,12 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 16, result pins beside one channel, the stretch beside tile 5 emptied: ``16_cluster_result_pins.rst``
 - Run 17, result buffers below the stretch; regions kept through legalization and an empty neck, not taken: ``17_cluster_result_buffers.rst``
 - Run 18, long nets held to about their shortest route, M7 straps off the spine's crowded stretches: ``18_cluster_long_nets.rst``
+- Run 19, tile result outputs meeting hold without hold cells, clock trunks held, tile 5's result buffers spread: ``19_cluster_result_hold.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` and
 ``mxu_cluster_placed.png`` from the final and placed DEF of commit
-``0e123dc``, run 18; ``mxu_tile_routed.png`` from the tile's final of
+``8b6d07a``, run 19, whose placement is run 18's; ``mxu_tile_routed.png`` from the tile's final of
 ``003a282``, unchanged since). The file ``signoff.csv`` is written by the
 sign-off command's ``--record`` option, from the tile's run of record 05 and
-the cluster's run of record 18.
+the cluster's run of record 19.

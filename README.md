@@ -13,20 +13,20 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 ![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
 **Status: not signed off.** The tile is routed to GDS, and its sign-off run
-on the build of commit `0e123dc` (the tile has not changed since `003a282`)
+on the build of commit `8b6d07a` (the tile has not changed since `003a282`)
 passes every check but the outline goals, whose figure names the
 sign-off command does not measure (SIGNOFF OPEN, a 'tool:' row in
 `signoff/pending`, tried again with the command's version 1.6d). The cluster
-is routed to GDS with no router violation, and its sign-off run (run 18,
-commit `0e123dc`, SIGNOFF OPEN) passes 28 checks, timing, slew, clocks, DRC
+is routed to GDS with no router violation, and its sign-off run (run 19,
+commit `8b6d07a`, SIGNOFF OPEN) passes 28 checks, timing, slew, clocks, DRC
 with the tiles merged, LVS, static drop, power, equivalence, the bench,
 coverage and mutants among them; it is open only on the outline goals and on
-the tile level, which is OPEN for the same reason. Setup at SS passes by 7.6
-ps and hold at FF by 7.9 ps (7.6 and 6.1 ps in run 17). The project's own
+the tile level, which is OPEN for the same reason. Setup at SS passes by 5.2
+ps and hold at FF by 8.0 ps (7.6 and 7.9 ps in run 18). The project's own
 checks pass on the same build (flat timing across the hierarchy, the power ratios, the IR sum, the
 Liberty view against flat timing, reset and scan). The global route after the clock
-tree still overflows (194 tracks; 666 in run 17, 5,356 in run 14) before a
-detailed route that closes it.
+tree still overflows (99 tracks, in the front band's neck and east of it; 194
+in run 18, 5,356 in run 14) before a detailed route that closes it.
 Each open item stands in `signoff/pending` with its cause. The RTL of both
 levels is frozen (Sadachbia-MXU Specification, section 15), with the changes
 listed there.
@@ -38,25 +38,25 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster +7.6 ps at sign-off (+7.6 ps in run 17), +6.7 ps in the flow | run 18, `0e123dc` |
-| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +7.9 ps at sign-off (+6.1 ps in run 17), +9.1 ps in the flow | run 18, `0e123dc` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +6.7 ps at SS, hold +5.6 ps at FF; shift mode +924.8 and +5.6 ps (`make check-flat-timing`) | run 18, `0e123dc` |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster +5.2 ps at sign-off (+7.6 ps in run 18), +3.5 ps in the flow | run 19, `8b6d07a` |
+| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +8.0 ps at sign-off (+7.9 ps in run 18), +9.2 ps in the flow | run 19, `8b6d07a` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +3.5 ps at SS, hold +5.6 ps at FF; shift mode +933.6 and +5.6 ps (`make check-flat-timing`) | run 19, `8b6d07a` |
 | Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | runs 05 and 09 |
-| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes; port registers within 12.0 ps of their mean clock arrival (limit 33.3 ps) | run 18 |
-| SLVT share | at most 32% of cells | tile 0%, cluster 11.0% | runs 05 and 18 |
-| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.729% and 1.852%; sum at 1.25 times full load 2.407% and 2.555% (`make check-ir-sum`) | run 18, `0e123dc` |
-| Idle standard-cell power | at most 15% of full load | 9.1% (16.6 of 183.1 mW) | run 18, `0e123dc` |
-| Power with three tiles masked | at most 62% of full load | 56.6% (103.6 of 183.1 mW) | run 18, `0e123dc` |
+| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes; port registers within 15.8 ps of their mean clock arrival (limit 33.3 ps) | run 19 |
+| SLVT share | at most 32% of cells | tile 0%, cluster 12.3% | runs 05 and 19 |
+| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.700% and 1.882%; sum at 1.25 times full load 2.372% and 2.593% (`make check-ir-sum`) | run 19, `8b6d07a` |
+| Idle standard-cell power | at most 15% of full load | 9.1% (16.7 of 183.2 mW) | run 19, `8b6d07a` |
+| Power with three tiles masked | at most 62% of full load | 56.6% (103.8 of 183.2 mW) | run 19, `8b6d07a` |
 | Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
 | Top channels | at most 12 um | 12.0 um widest | runs 04 and 09 |
 | Die outline | L, router's quarter to the northeast | 125,210.5 um2; box 347.976 by 479.79 um, notch above x 173.988 um and y 239.86 um | runs 04 and 09 |
-| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 18 |
+| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 19 |
 | Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
-| Cells | tile 90,000, top 60,000 planned | tile 38,870, top 25,702 synthesized (37,051 placed at the top; 257,197 over both levels by sign-off's count) | run 18 |
-| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 18 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 18 |
-| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 18 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster SIGNOFF OPEN, 28 checks passed, open on the outline goals and the tile level alone | run 18, `0e123dc` |
+| Cells | tile 90,000, top 60,000 planned | tile 38,870, top 25,702 synthesized (36,634 placed at the top; 257,197 over both levels by sign-off's count) | run 19 |
+| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 19 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 19 |
+| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 19 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster SIGNOFF OPEN, 28 checks passed, open on the outline goals and the tile level alone | run 19, `8b6d07a` |
 
 The power ratios come from the testbench's workload, idle and masked runs
 simulated on the routed netlists of both levels, each over the window that
