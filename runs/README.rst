@@ -208,6 +208,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,234
      - ``8b6d07a``
+   * - 20
+     - cluster
+     - final (trial S4, not taken)
+     - +7.0
+     - 0
+     - +9.8
+     - 161
+     - 0
+     - 6,379
+     - ``69f2dde`` with S4
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -236,6 +246,7 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 17, result buffers below the stretch; regions kept through legalization and an empty neck, not taken: ``17_cluster_result_buffers.rst``
 - Run 18, long nets held to about their shortest route, M7 straps off the spine's crowded stretches: ``18_cluster_long_nets.rst``
 - Run 19, tile result outputs meeting hold without hold cells, clock trunks held, tile 5's result buffers spread: ``19_cluster_result_hold.rst``
+- Run 20, the register file's settings out of the front band, not taken: ``20_cluster_front_band_settings.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` and

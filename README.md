@@ -26,7 +26,10 @@ ps and hold at FF by 8.0 ps (7.6 and 7.9 ps in run 18). The project's own
 checks pass on the same build (flat timing across the hierarchy, the power ratios, the IR sum, the
 Liberty view against flat timing, reset and scan). The global route after the clock
 tree still overflows (99 tracks, in the front band's neck and east of it; 194
-in run 18, 5,356 in run 14) before a detailed route that closes it.
+in run 18, 5,356 in run 14) before a detailed route that closes it. The
+trials of run 20 took the register file's settings out of the front band,
+which cleared the band east of the neck but raised the neck itself, and
+were not taken.
 Each open item stands in `signoff/pending` with its cause. The RTL of both
 levels is frozen (Sadachbia-MXU Specification, section 15), with the changes
 listed there.
