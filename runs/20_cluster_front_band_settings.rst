@@ -8,11 +8,13 @@ Run 20: Settings out of the Front Band, the Neck Again (Not Taken)
 
 Run 19 left the global route after the tree 99 tracks over capacity, 36 of
 them in the front band's neck beside the inner corner and 32 in the band
-east of it. This run finds what fills the band east of the neck and tries
-four ways of taking it out. None was taken, since in each the neck rose by
-more than the band east fell. The flow, the databases of record and the
-released views stay run 19's (``8b6d07a``). Every trial starts from the
-head of main, ``69f2dde``, with the tile unchanged.
+east of it. This run finds what fills the band east of the neck, tries four
+ways of taking it out and two more changes at the neck. None was taken.
+Where the settings moved before the tree, the neck rose by more than the
+band east fell, and moved after the tree they crowded the band east
+instead. The flow, the databases of record and the released views stay run
+19's (``8b6d07a``). Every trial starts from the head of main, ``69f2dde``,
+with the tile unchanged.
 
 1. What crosses the band east of the neck
 =========================================
@@ -91,6 +93,16 @@ band; mouth and foot as in run 19). Slacks are the flow's final, in ps.
      - 437
      - -0.4
      - +8.0
+   * - T4, both threshold copies moved under their lanes after the tree
+     - 543
+     - 34
+     - 352
+     - 12
+     - 118
+     - 27
+     - 277
+     - +3.3
+     - +2.1
    * - T3, T2 with the weight router held east of x 192 um
      - 489
      - 76
@@ -140,6 +152,16 @@ T2, thresholds under their lanes
   register file's in the channel straight below, and legalized with the
   other cells after it. At x 283 um 434 nets crossed the band (450).
 
+T4, thresholds moved after the tree
+  To keep run 19's placement and tree, the same 192 registers, each with the
+  gate that holds its value, were moved once the tree stood, and the
+  placement was legalized again. The neck stayed as in run 19 (34 tracks),
+  but the band east of it overflowed by 352 tracks at x 258 to 294 um: job
+  control's 96 registers and their 96 gates went into the band's lowest
+  rows, which were already full, and the legalization pushed their
+  neighbours aside along the band. Job control's copies also kept their clock buffers at the
+  front end's west end. The flow ended at +3.3 and +2.1 ps.
+
 T3 and W, the weight router east of the neck
   Holding the weight router's registers east of x 192 um (T3) moved the
   overflow there (344 tracks at x 192 to 204 um), as emptying the neck of
@@ -158,8 +180,8 @@ T3 and W, the weight router east of the neck
   trial P. In the routed trials 481 to 496 nets crossed it at x 186 um
   (470 in run 19), whatever stood in it. The extra nets were the weight
   router's own gates and skid registers, which stood on both sides of the
-  cut. In every trial that moved the settings, the neck read 71 to 84
-  tracks.
+  cut. In every trial that moved the settings before the tree, the neck
+  read 71 to 84 tracks.
 - Each trial moved the tree and, with it, the weight port's window, which
   spans about 13 ps at sign-off (run 19). Final setup ranged from -19.2 to
   +7.0 ps across the trials.
