@@ -30,6 +30,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
                    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 layout_clock_tree_bounded $clock_slew $clock_skew $clock_buffers BUFx24_ASAP7_75t_SL
 report_cts -out_file $output/clock_tree.txt
+settings_to_channel
+detailed_placement
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints on the tree

@@ -150,6 +150,108 @@ proc lower_result_buffers {{rows 1}} {
     puts "stretch: $moved cells on tile 5's result wires start below the stretch"
 }
 
+# The register file stands in the east band and job control's copies of its
+# thresholds and column masks at the front end's west end, so each setting
+# ran the front band's length to its copy: 57 of the 450 nets across the band
+# at x 283 um in run 19. Once the tree stands, each of these registers moves
+# to the channel between tiles 2 and 3, straight below its copy, so that the
+# wire rises over tile 3 on M7, with the gate that holds its value. Each group
+# that shared a clock buffer gets a copy of it beside the group, on the same
+# input, since the old buffer's wire down to the channel left their clock
+# pins at 176 ps of slew at TT (limit 60 ps, a trial of run 21). The tree
+# above every other register stays as it was. The buffers on their old data
+# wires go, and the repairs that follow buffer the new ones.
+proc settings_to_channel {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set row   [expr {round(0.27 * $dbu)}]
+    set tile3 [[$block findInst u_tile3] getBBox]
+    set top   [expr {int(floor(([$tile3 yMin] - $dbu) / double($row))) * $row}]
+    set rows  30
+    set moved 0
+    set path_buffers {}
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_regs\.(thresh|col_mask)_q\[} $name]} continue
+
+        # Copies in the front band, through buffers
+        set xs {}
+        set buffers {}
+        set nets {}
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+        }
+        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach term [$net getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set load [$term getInst]
+                    if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]] && ![$load isDoNotTouch]} {
+                        lappend buffers $load
+                        lappend next [[$load findITerm Y] getNet]
+                    } elseif {[lindex [$load getLocation] 1] >= [$tile3 yMax]} {
+                        lappend xs [lindex [$load getLocation] 0]
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {![llength $xs]} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {$top - (1 + $moved % $rows) * $row}]
+        $inst setLocation $x $y
+        lappend path_buffers {*}$buffers
+
+        set data [[$inst findITerm D] getNet]
+        if {$data ne "NULL" && [llength [$data getITerms]] == 2} {
+            foreach term [$data getITerms] {
+                set gate [$term getInst]
+                if {[$term isOutputSignal] && ![[$gate getMaster] isSequential]} {
+                    $gate setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+                }
+            }
+        }
+
+        set clock [[$inst findITerm CLK] getNet]
+        foreach term [$clock getITerms] {
+            if {[$term isOutputSignal]} { dict lappend leaves [[$term getInst] getName] [list $inst $x $y] }
+        }
+        incr moved
+    }
+
+    # A clock buffer beside each group, on the input of the one before
+    set count 0
+    dict for {leaf_name sinks} $leaves {
+        set leaf   [$block findInst $leaf_name]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_settings_$count]
+        set net    [odb::dbNet_create $block clknet_settings_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            lassign $sink inst x y
+            set term [$inst findITerm CLK]
+            $term disconnect
+            $term connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+
+    set path_buffers [lsort -unique $path_buffers]
+    if {[llength $path_buffers]} {
+        remove_buffers [get_cells [lmap inst $path_buffers { $inst getName }]]
+    }
+    puts "settings: $moved register file cells moved to the channel, $count clock buffers, [llength $path_buffers] buffers removed"
+}
+
 # ------------------------------------------------------------------------------
 # Stage results
 # ------------------------------------------------------------------------------
