@@ -145,6 +145,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: $held long nets held to about their shortest route"
 
+# The tiles' outputs drive their wires with the tile's own output stage,
+# which no repair at the top can size, and sign-off holds them to 320 ps of
+# slew at SS. In a trial of run 21 the router took 57.8 um for the 45.8 um
+# that rs_data[191] of tile 5 took in run 19, and its slew read 340 ps. Each
+# two-pin net from a tile output is held to 1.1 times its span plus 5 um.
+# The routers take the bound as a goal, and four of tile 5's wires still came
+# out long in the next trial, so the ECO moves the first cell of any that do.
+set tile_outputs 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] != 2 || [$net getBTermCount]} continue
+    set from_tile 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} { set from_tile 1 }
+    }
+    if {!$from_tile} continue
+    set span [net_span $net]
+    if {$span < 20.0} continue
+    layout_net_length [get_nets [$net getName]] [expr {1.1 * $span + 5.0}]
+    incr tile_outputs
+}
+puts "global route: $tile_outputs tile output nets held to about their shortest route"
+
 # The clock tree's trunk nets are held closer still. In a trial that left
 # the placement and the tree of run 18 as they were (trial R), the routers
 # led the trunk net clknet_10_3_0_clk, three pins 155 um apart, over 244 um
