@@ -32,10 +32,11 @@ layout_net_layers_free [get_nets $clock_nets]
 # case analysis has no slew in the timer, and its routed tree was left over
 # the slew limit that sign-off reads at the scan-enable pins (0.36 ns, run
 # 11). Its own paths are taken out meanwhile, and the case analysis is set
-# again after the rounds. The scan inputs stay timed: sign-off checks their
-# setup in the functional mode too, since the scan flop's Liberty puts no
-# condition on the scan enable there (+5.7 ps at the gather's corner valid
-# register in run 12, where the rounds left them out).
+# again once the slews are repaired after the rounds. The scan inputs stay
+# timed: sign-off checks their setup in the functional mode too, since the
+# scan flop's Liberty puts no condition on the scan enable there (+5.7 ps at
+# the gather's corner valid register in run 12, where the rounds left them
+# out).
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
@@ -43,7 +44,6 @@ set_false_path -from $scan_enable
 # The rounds keep 6 ps of setup in hand: sign-off read the worst ends up to
 # 5 ps below the flow's own extraction (run 12).
 layout_routed_repair $rules $::env(HOLD_MARGIN) $route_args $::env(ECO_ROUNDS) 6
-set_case_analysis 0 $scan_enable
 
 # ------------------------------------------------------------------------------
 # Setup and hold windows
@@ -360,7 +360,9 @@ puts [format "eco: windows after, setup %.1f ps, hold %.1f ps" \
 # under case analysis a slew of its own, not its wire's: 0.29 ns held against
 # 0.37 ns free at tile 5's pin (run 12). Once the rounds are done, the nets
 # are repaired for slew with the test mode free, slow clock leaves are sized
-# up, and the new cells are placed and routed.
+# up, and the new cells are placed and routed. The scan enable stays free
+# until then too: sign-off read 0.51 ns at clock gates' scan-enable pins in
+# a trial where the cells added after the rounds had moved its wires (run 21).
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 layout_repair_design 10
@@ -383,10 +385,49 @@ foreach leaf [dict keys $slow_leaves] {
     replace_cell [get_cells $leaf] [lindex $leaf_sizes [expr {$size + 1}]]
     puts "eco: clock leaf $leaf to [lindex $leaf_sizes [expr {$size + 1}]]"
 }
+# A tile's output stage drives its wire alone, and sign-off holds it to 320
+# ps of slew at SS. Tile 5's result pins stand in the stretch of the spine
+# that has no rows, so their first cells start below it, and in a trial of
+# run 21 four of those wires came out 8 to 18 um longer than in run 19 and
+# read up to 327.5 ps. The cells on a tile output whose slew reads over
+# 310 ps move to the free site nearest the pin, on the row nearest it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tile_loads 0
+foreach pin [get_pins -quiet u_tile*/rs_*] {
+    if {[get_property $pin direction] ne "output"} continue
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 310.0} continue
+    set term   [$block findITerm [get_full_name $pin]]
+    lassign [$term getAvgXY] - pin_x pin_y
+    set nearest ""
+    foreach low [dict keys $::window_rows] {
+        if {$nearest eq "" || abs($low - $pin_y) < abs($nearest - $pin_y)} { set nearest $low }
+    }
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        if {$inst eq "NULL" || [$inst isFixed]} continue
+        set box  [$inst getBBox]
+        set site [free_site $pin_x $nearest [expr {[$box xMax] - [$box xMin]}] [expr {abs($nearest - $pin_y) + 10 * $dbu}]]
+        if {$site eq ""} {
+            puts "eco: no free site near [get_full_name $pin] for [$inst getName]"
+            continue
+        }
+        lassign $site left low
+        if {abs($low - $pin_y) + abs($left - $pin_x) >= abs([$box yMin] - $pin_y) + abs([$box xMin] - $pin_x)} continue
+        $inst setLocation $left $low
+        dict lappend ::window_cells $low [list $left [expr {$left + [$box xMax] - [$box xMin]}] [$inst getName]]
+        puts [format "eco: %s moved towards %s (%.1f ps)" [$inst getName] [get_full_name $pin] \
+                  [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+        incr tile_loads
+    }
+}
+puts "eco: $tile_loads cells moved towards tile outputs"
+
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
 set_case_analysis 0 $test_mode
+set_case_analysis 0 $scan_enable
 global_connect
 layout_extract $rules
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
