@@ -13,23 +13,23 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 ![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
 **Status: not signed off.** The tile is routed to GDS, and its sign-off run
-on the build of commit `8b6d07a` (the tile has not changed since `003a282`)
+on the build of commit `161adab` (the tile has not changed since `003a282`)
 passes every check but the outline goals, whose figure names the
 sign-off command does not measure (SIGNOFF OPEN, a 'tool:' row in
 `signoff/pending`, tried again with the command's version 1.6d). The cluster
-is routed to GDS with no router violation, and its sign-off run (run 19,
-commit `8b6d07a`, SIGNOFF OPEN) passes 28 checks, timing, slew, clocks, DRC
+is routed to GDS with no router violation, and its sign-off run (run 21,
+commit `161adab`, SIGNOFF OPEN) passes 28 checks, timing, slew, clocks, DRC
 with the tiles merged, LVS, static drop, power, equivalence, the bench,
 coverage and mutants among them; it is open only on the outline goals and on
-the tile level, which is OPEN for the same reason. Setup at SS passes by 5.2
-ps and hold at FF by 8.0 ps (7.6 and 7.9 ps in run 18). The project's own
+the tile level, which is OPEN for the same reason. Setup at SS passes by 5.6
+ps and hold at FF by 7.2 ps (5.2 and 8.0 ps in run 19). The project's own
 checks pass on the same build (flat timing across the hierarchy, the power ratios, the IR sum, the
 Liberty view against flat timing, reset and scan). The global route after the clock
-tree still overflows (99 tracks, in the front band's neck and east of it; 194
-in run 18, 5,356 in run 14) before a detailed route that closes it. The
-trials of run 20 took the register file's settings out of the front band,
-which cleared the band east of the neck but raised the neck itself, and
-were not taken.
+tree still overflows (33 tracks, 24 of them in the front band's neck; 99 in
+run 19, 5,356 in run 14) before a detailed route that closes it. Since run
+21 the register file's thresholds and column masks move below job
+control's copies once the tree stands, which cleared the band east of the
+neck.
 Each open item stands in `signoff/pending` with its cause. The RTL of both
 levels is frozen (Sadachbia-MXU Specification, section 15), with the changes
 listed there.
@@ -41,25 +41,25 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster +5.2 ps at sign-off (+7.6 ps in run 18), +3.5 ps in the flow | run 19, `8b6d07a` |
-| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +8.0 ps at sign-off (+7.9 ps in run 18), +9.2 ps in the flow | run 19, `8b6d07a` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +3.5 ps at SS, hold +5.6 ps at FF; shift mode +933.6 and +5.6 ps (`make check-flat-timing`) | run 19, `8b6d07a` |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster +5.6 ps at sign-off (+5.2 ps in run 19), +5.2 ps in the flow | run 21, `161adab` |
+| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +7.2 ps at sign-off (+8.0 ps in run 19), +8.0 ps in the flow | run 21, `161adab` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +5.2 ps at SS, hold +5.6 ps at FF; shift mode +935.7 and +5.6 ps (`make check-flat-timing`) | run 21, `161adab` |
 | Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | runs 05 and 09 |
-| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes; port registers within 15.8 ps of their mean clock arrival (limit 33.3 ps) | run 19 |
-| SLVT share | at most 32% of cells | tile 0%, cluster 12.3% | runs 05 and 19 |
-| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.700% and 1.882%; sum at 1.25 times full load 2.372% and 2.593% (`make check-ir-sum`) | run 19, `8b6d07a` |
-| Idle standard-cell power | at most 15% of full load | 9.1% (16.7 of 183.2 mW) | run 19, `8b6d07a` |
-| Power with three tiles masked | at most 62% of full load | 56.6% (103.8 of 183.2 mW) | run 19, `8b6d07a` |
+| Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes; port registers within 15.6 ps of their mean clock arrival (limit 33.3 ps) | run 21 |
+| SLVT share | at most 32% of cells | tile 0%, cluster 11.4% | runs 05 and 21 |
+| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.760% and 1.893%; sum at 1.25 times full load 2.446% and 2.606% (`make check-ir-sum`) | run 21, `161adab` |
+| Idle standard-cell power | at most 15% of full load | 9.3% (17.0 of 183.5 mW) | run 21, `161adab` |
+| Power with three tiles masked | at most 62% of full load | 56.7% (104.1 of 183.5 mW) | run 21, `161adab` |
 | Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
 | Top channels | at most 12 um | 12.0 um widest | runs 04 and 09 |
 | Die outline | L, router's quarter to the northeast | 125,210.5 um2; box 347.976 by 479.79 um, notch above x 173.988 um and y 239.86 um | runs 04 and 09 |
-| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 19 |
+| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 21 |
 | Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
-| Cells | tile 90,000, top 60,000 planned | tile 38,870, top 25,702 synthesized (36,634 placed at the top; 257,197 over both levels by sign-off's count) | run 19 |
-| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 19 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 19 |
-| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 19 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster SIGNOFF OPEN, 28 checks passed, open on the outline goals and the tile level alone | run 19, `8b6d07a` |
+| Cells | tile 90,000, top 60,000 planned | tile 38,870, top 25,702 synthesized (38,740 placed at the top; 257,197 over both levels by sign-off's count) | run 21 |
+| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.8% branches; tile 100% | runs 05 and 21 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says | run 21 |
+| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; width and height are open at sign-off, which measures them under other names | run 21 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (outline goals only); cluster SIGNOFF OPEN, 28 checks passed, open on the outline goals and the tile level alone | run 21, `161adab` |
 
 The power ratios come from the testbench's workload, idle and masked runs
 simulated on the routed netlists of both levels, each over the window that
