@@ -118,9 +118,9 @@ figure = "die_area_um2"
 max    = 166956.0
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 max    = 347.98
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 max    = 479.8

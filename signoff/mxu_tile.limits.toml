@@ -72,9 +72,9 @@ figure = "die_area_um2"
 max    = 17496.0
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 max    = 162.0
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 max    = 108.0
