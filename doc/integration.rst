@@ -291,22 +291,25 @@ signed off, section 1), and the die must keep to them.
    * - Shift mode
      - ``scan_en`` and ``test_mode`` high, both clocks at 100 MHz
    * - Supplies
-     - The nominal supply at every bump of section 7, both rails; the
-       cluster and the tile take 2.58% of the 3% drop limit (section 7)
+     - The nominal supply at every bump of section 7, both rails. Section 7
+       gives the part of the 3% drop limit that the cluster and the tile take.
 
 7. Power
 ========
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide. The
-straps of each net repeat at a 5.2 um pitch across the outline, with those of
-the other net midway between them. The bumps stand on a 48 um
-grid whose first centre is at 20.988, 23.86 um, and alternate between
-``VDD`` and ``VSS`` in both directions, starting with ``VDD``. The column
-nearest the spine is set back so that its pads clear the notch, and only
-bumps whose 16 um pad lies wholly over the outline are kept (28 ``VDD`` and
-27 ``VSS`` in the build of commit 7380abd). Each bump feeds every strap of
-its net under its pad, and the feed points stand in
-``signoff/mxu_cluster.sources.toml`` (``make sources-cluster``).
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, which run north to
+south above the east-to-west straps of M8. On both layers a strap is 1.96 um
+wide, the straps of each net repeat at a 6.0 um pitch across the outline, and
+a strap of the other net stands midway between two of them, 1.04 um from each.
+The ``VDD`` pins stand at x 3.02 to 4.98 um, 9.02 to 10.98 um and so on, and
+the ``VSS`` pins at x 0.02 to 1.98 um, 6.02 to 7.98 um and so on (LEF abstract
+of run 21). The bumps stand on a 48 um grid whose first centre is at 20.988,
+23.86 um, and alternate between ``VDD`` and ``VSS`` in both directions,
+starting with ``VDD``. The column nearest the spine is set back so that its
+pads clear the notch, and only bumps whose 16 um pad lies wholly over the
+outline are kept (28 ``VDD`` and 27 ``VSS`` in the build of commit 7380abd).
+Each bump feeds every strap of its net under its pad, and the feed points
+stand in ``signoff/mxu_cluster.sources.toml`` (``make sources-cluster``).
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which
 is 2.4% at full load. The Sadachbia-MXU Specification, section 13.2, shares
@@ -398,7 +401,8 @@ must follow the steps below.
      - Action
    * - 1
      - Start ``clk`` and ``apb_clk``. Both must run during either reset, and
-       ``apb_clk`` until the core has left its reset.
+       ``apb_clk`` until the core has left its reset, after which it may
+       stop.
    * - 2
      - Assert ``rst_n`` and ``apb_rst_n``, in either order, for at least one
        cycle of their own clock (``R_CORE`` and ``R_APB``).

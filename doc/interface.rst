@@ -239,7 +239,8 @@ complement except where the table says otherwise.
      - Row ``16b+2k+1``
    * - Weight, buffers
      - ``8c+7:8c`` within a row
-     - Column ``c``, INT8 ``w``
+     - Column ``c``, INT8 ``w``. The layout is the same for every ``COLS``,
+       and the bytes of columns ``COLS`` and above are ignored.
    * - Weight, outlier list
      - 31
      - Entry valid
@@ -294,7 +295,8 @@ of each buffer and the 4 entries at ``8s`` to ``8s+3`` of the list, and the
 32 slots fill both buffers. A beat with ``wgt_tile`` 6 or 7 is taken and
 dropped. Beats to one tile are written in the order of their transfers. The
 memories keep their contents between jobs and across a core reset, except for
-beats still on their way at the reset.
+words whose beats were still on their way at the reset. Such a word holds its
+old value or that of one of those beats.
 
 5. Registers
 ============
@@ -431,7 +433,7 @@ write to a read-only register is ignored and ends with ``apb_pslverr`` low.
    * - 1
      - ``PENDING``
      - A start is held. High from the second cycle after the core performs a
-       START write while a job is busy, to the cycle in which the held start
+       START write that is held (section 8) to the cycle in which that start
        begins.
    * - 2
      - ``DRAIN``
@@ -536,8 +538,9 @@ the streams are idle.
 ============================
 
 Settings take effect as listed below. A job begins in the cycle after the core
-performs a START write with no job busy (section 2.2), or two cycles after the
-transfer of the previous job's last result beat when a start is pending.
+performs a START write with no job busy and no start held (section 2.2), or
+two cycles after the transfer of the previous job's last result beat when a
+start is held.
 
 .. list-table::
    :header-rows: 1
@@ -563,10 +566,12 @@ transfer of the previous job's last result beat when a start is pending.
        beat that does, or for a shadow read of its memory (section 8) is
        written later.
    * - Weights of a job
-     - A job that begins from a START write with no job busy uses every weight
-       beat transferred before the setup phase of that write begins. A job that
-       begins from a pending start uses every beat transferred before the
-       previous job's last vector.
+     - A job that begins from a START write with no job busy and no start
+       held uses every weight beat transferred before the setup phase of that
+       write begins. A job that begins from a held start uses every beat
+       transferred before the previous job's last vector. In either case a
+       beat transferred later, before the job begins, gives the job either
+       the old or the new value of its word.
 
 8. Requests that meet
 =====================
@@ -598,10 +603,12 @@ below.
    * - Beats to one accumulator row in consecutive cycles (the beats of one
        vector, or one-row passes)
      - Each beat's sum is added once, in order, without a stall.
-   * - START written while a job is busy
+   * - START written while a job is busy or a start is held
      - Held as one pending start, which begins when the job ends.
-       ``STATUS.PENDING`` is high meanwhile. A further START while one is held
-       is ignored.
+       ``STATUS.PENDING`` shows it (section 5.3). A further START that the core
+       performs before the held start begins is ignored. A START that the
+       core performs in the cycle in which a held start begins is held for
+       the next job.
    * - ``JOB``, ``THRESH`` or ``COLMASK`` written while a job is busy
      - The running job is unchanged, and the next job uses the new value.
    * - ``START`` and ``CLEAR`` in one write
@@ -640,8 +647,9 @@ below.
 
 ``rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through
 a synchronizer in their own domain. Both clocks must run during either reset,
-and ``apb_clk`` must run until the core has left its reset. Both resets must be
-asserted at power-up, in either order. The minimum low times ``R_CORE`` and
+and ``apb_clk`` must run until the core has left its reset. It may stop after
+that, and an access in flight then waits for it. Both resets must be asserted
+at power-up, in either order. The minimum low times ``R_CORE`` and
 ``R_APB`` are given in the Sadachbia-MXU Specification, section 8.2.
 
 From the first ``clk`` edge after ``rst_n`` falls, ``act_ready``,
@@ -687,16 +695,18 @@ more cycle of its clock.
        cost one cycle.
      - 1
    * - Drain
-     - Result beats on consecutive cycles with ``res_ready`` held high
+     - Result beats on consecutive cycles with ``res_ready`` held high.
+       ``res_valid`` stays high from a job's first result beat to its last.
      - ``6N``
    * - ``T_START``
      - ``clk`` cycles from the cycle in which the core performs a START write
-       with no job busy (section 2.2) to the first cycle with ``act_ready``
-       high. ``apb_pready`` follows about three ``apb_clk`` cycles after the
-       core performs the write, so ``act_ready`` is high before the write
-       ends, and there is no fixed count from ``apb_pready``. After a pending
-       start ``act_ready`` rises ``T_START + 1`` cycles after the transfer of
-       the previous job's last result beat.
+       with no job busy and no start held (section 2.2) to the first cycle
+       with ``act_ready`` high. ``apb_pready`` follows about three
+       ``apb_clk`` cycles after the core performs the write, so
+       ``act_ready`` is high before the write ends, and there is no fixed
+       count from ``apb_pready``. After a held start ``act_ready`` rises
+       ``T_START + 1`` cycles after the transfer of the previous job's last
+       result beat.
      - 12
    * - ``T_DRAIN``
      - ``clk`` cycles from the transfer of a job's last vector to the first
@@ -784,7 +794,8 @@ them are on ``clk``.
    * - ``bc_valid``
      - in
      - 1
-     - Broadcast beat present
+     - Broadcast beat present. ``bc_first``, ``bc_overwrite``, ``bc_row``,
+       ``bc_dense`` and the ``bc_out_`` pair fields are ignored while it is 0.
    * - ``bc_first``
      - in
      - 1
@@ -870,10 +881,10 @@ them are on ``clk``.
 The cluster keeps to the rules below when it drives a tile, and the tile
 relies on them.
 
-- ``cfg_wake`` is high in the cycle before any cycle in which ``bc_valid``,
-  ``bc_load``, ``bc_swap``, ``wl_valid`` or ``rs_req`` is high, and for
-  ``WAKE_HOLD`` cycles (Sadachbia-MXU Specification, section 7) after the last
-  such cycle. It is also high while ``cfg_gate_en`` is 0 and while ``rst_n`` is
+- ``cfg_wake`` is high in each cycle in which ``bc_valid``, ``bc_load``,
+  ``bc_swap``, ``wl_valid`` or ``rs_req`` is high, in the cycle before it and
+  in the ``WAKE_HOLD`` cycles (Sadachbia-MXU Specification, section 7) after
+  it. It is also high while ``cfg_gate_en`` is 0 and while ``rst_n`` is
   low. The tile finishes its internal work, credit returns and drain data
   within 16 cycles of its last input.
 - A ``bc_swap`` takes a complete block when it reaches the ports ``L_LOAD`` or
@@ -888,6 +899,7 @@ relies on them.
   cycles after the beat is at the ports when the beat's memory is free. A beat
   with ``wl_mem`` 3 is taken out of the queue and dropped and returns its
   credit, although the cluster drops such beats itself and never sends one.
+  At the head of the queue such a beat never waits for a shadow read.
 - A shadow read goes ahead of a queued write to the same memory. After a
   ``bc_load`` at the ports in cycle ``t``, a write to the outlier list waits
   in cycles ``t+1`` to ``t+4`` and a write to either buffer in cycles ``t+4``
@@ -899,9 +911,13 @@ relies on them.
   accumulator write. The tile does not zero the words of masked columns in
   ``rs_data``, which hold whatever the bank holds, and the cluster zeroes
   them.
-- The tile registers ``rst_n`` once more before use, so inputs in the first
-  cycle after ``rst_n`` rises are ignored. A reset drops the beats in the
-  weight queue. The stationary and shadow blocks and the accumulators have no
-  reset.
+- The tile needs ``rst_n`` low for at least one cycle. The edge that samples
+  it low sets the tile's own reset flip-flop and root enable flip-flop, so at
+  the next edge the root and unit gates are open and every register with a
+  reset takes its reset value. Inputs in the first cycle after ``rst_n`` rises
+  are therefore ignored, and ``wl_credit`` and ``rs_valid`` that are due in
+  the first two cycles after ``rst_n`` falls may still appear. A reset drops
+  the beats in the weight queue. The stationary and shadow blocks and the
+  accumulators have no reset.
 - A fully masked tile receives no beats, loads or drain requests.
   ``cfg_col_mask`` and ``cfg_gate_en`` change only while no job is busy.

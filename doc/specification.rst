@@ -259,8 +259,8 @@ The first beat of each vector of pass 0 overwrites its row, and all other
 beats add to it. The job register, the thresholds and the column masks are
 sampled when a job begins, and writes to them during a job take effect at the
 next job. A start written while a job runs or drains is held as one pending
-start, which begins when that job ends. A further start while one is pending is
-ignored.
+start, which begins when that job ends. A further start before the pending one
+begins is ignored.
 
 The first block is loaded into the stationary registers after the start and
 before ``act_ready`` rises. The weight beats that a job uses are stated in the
@@ -706,14 +706,14 @@ own wide registers. The gates are listed below.
        running job's ``GATE_EN`` is 0. The wide ingress, weight and output
        registers at the ports load through gates forced on in reset.
 
-The top drives ``cfg_wake`` of tile ``t`` from a flip-flop. It is high in the
-cycle before any cycle in which the top presents ``bc_valid``, ``bc_load``,
-``bc_swap``, ``wl_valid`` or ``rs_req`` to the tile, and for
-``WAKE_HOLD = 32`` cycles after the last such cycle, which is twice the time
-in which the tile finishes its internal work (Sadachbia-MXU Interface, section
-11.2). It is also high while the running job's ``GATE_EN`` is 0 and while the
-core reset is asserted. The root gate is therefore open by the first edge that
-must capture a beat, and no port drives a gate enable directly.
+The top drives ``cfg_wake`` of tile ``t`` from a flip-flop. It is high in each
+cycle in which the top presents ``bc_valid``, ``bc_load``, ``bc_swap``,
+``wl_valid`` or ``rs_req`` to the tile, in the cycle before it and in the
+``WAKE_HOLD = 32`` cycles after it. ``WAKE_HOLD`` is twice the time in which
+the tile finishes its internal work (Sadachbia-MXU Interface, section 11.2). It
+is also high while the running job's ``GATE_EN`` is 0 and while the core reset
+is asserted. The root gate is therefore open by the first edge that must
+capture a beat, and no port drives a gate enable directly.
 
 Job control copies ``CTRL.GATE_EN`` in every cycle in which no job is busy and
 holds the copy through a job, so the gates and ``cfg_gate_en`` see a static
@@ -763,7 +763,7 @@ describes. The effect of each reset alone is listed below.
      - Unchanged
    * - Weight memories
      - Keep their contents, except words whose beats were still in the
-       router or a tile's queue
+       router or a tile's queue (Sadachbia-MXU Interface, section 4)
      - Unchanged
    * - Accumulators, stationary and shadow blocks
      - No reset, contents undefined until the next job overwrites or loads
