@@ -41,6 +41,20 @@ RUN_EXTRACT  := $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
 SIMULATOR    := poppy
 RUN_BENCH     = $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify \
                 $(addprefix -I,$(1)) $(2) $(addprefix -v ,$(3)) --top $(4) $(5)
+
+# The same with every instance of MODULE from a random two-state start, drawn
+# from SEED
+#   $(call RUN_BENCH_RANDOM,INCLUDE_DIRS,FILES,CELL_LIBRARIES,TOP,PLUSARGS,MODULE,SEED)
+RUN_BENCH_RANDOM = $(call RUN_BENCH,$(1),$(2),$(3),$(4),$(5)) --two-state=random:$(7) --two-state-module $(6)
+
+# The simulator's log: each error or failed assertion opens a line with
+# SIM_ERROR, one of the assertion on line LINE of FILE matches SIM_ASSERT_FAILED
+# (both for grep -E), and a failed assertion gives SIM_ASSERT_STATUS.
+#   $(call SIM_ASSERT_FAILED,FILE,LINE)
+SIM_ERROR         := ^ERROR:
+SIM_ASSERT_FAILED  = ^ERROR: $(1):$(2): \[ProcAssertFail\]
+SIM_ASSERT_STATUS := 1
+
 EQUIV        := eqcheck
 include tools/checks.mk
 
