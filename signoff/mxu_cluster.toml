@@ -57,11 +57,15 @@ reason = "an access starts on apb_psel and ends at least two cycles later, insid
 # ------------------------------------------------------------------------------
 # The APB port and the core meet in a four-phase handshake: a request level
 # from apb_clk and an acknowledge level from clk, each through a two-flop
-# synchronizer, beside the core's ready and its echo back to the core.
+# synchronizer. The core's readiness crosses as a two-bit Gray code, each bit
+# through a synchronizer of its own, and the APB side's synchronized code
+# returns to the core the same way. The crossing check does not judge the
+# Gray coding or the reconvergence of the two bits.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.req_q", "u_apb.u_sync_core_ready.sync_q", "u_regs.ack_q", "u_reset.ready_q"]
-reason = "request, acknowledge, core ready and its echo of the APB handshake, levels that change once per access"
+from   = ["u_apb.req_q", "u_apb.u_sync_core_ready_0.sync_q", "u_apb.u_sync_core_ready_1.sync_q",
+          "u_regs.ack_q", "u_reset.code_q"]
+reason = "request and acknowledge of the APB handshake, levels that change once per access, and the core's readiness code and its echo, Gray steps that change one bit at a time"
 
 # The access's address, write flag and data are held in apb_clk registers
 # from the request until the acknowledge, and the core loads them when its

@@ -23,10 +23,10 @@ module mxu_apb_slave (
   output logic        hold_write,
   output logic [31:0] hold_wdata,
   input  logic        core_ack,
-  input  logic        core_ready,
+  input  logic [1:0]  ready_code,
   input  logic [31:0] core_rdata,
   input  logic        core_error,
-  output logic        ready_seen
+  output logic [1:0]  code_seen
 );
 
   typedef enum logic [1:0] {
@@ -46,6 +46,7 @@ module mxu_apb_slave (
 
   logic        rst_sync_n;
   logic        ack_sync;
+  logic [1:0]  code_sync;
   logic        ready_sync;
   logic        issue;
   logic        refuse;
@@ -65,11 +66,20 @@ module mxu_apb_slave (
     .q   (ack_sync)
   );
 
-  mxu_sync2 u_sync_core_ready (
+  // Readiness code from the core, a synchronizer for each bit
+  mxu_sync2 u_sync_core_ready_0 (
     .clk (apb_clk),
-    .d   (core_ready),
-    .q   (ready_sync)
+    .d   (ready_code[0]),
+    .q   (code_sync[0])
   );
+
+  mxu_sync2 u_sync_core_ready_1 (
+    .clk (apb_clk),
+    .d   (ready_code[1]),
+    .q   (code_sync[1])
+  );
+
+  assign ready_sync = code_sync[1] ~^ code_sync[0];
 
   // ---------------------------------------------------------------------------
   // Access sequence
@@ -146,7 +156,7 @@ module mxu_apb_slave (
   assign hold_addr   = addr_q;
   assign hold_write  = write_q;
   assign hold_wdata  = wdata_q;
-  assign ready_seen  = ready_sync;
+  assign code_seen   = code_sync;
 
   // Checks start once a reset has reached this unit, since registers
   // power up at random and the staged reset arrives a few edges later.

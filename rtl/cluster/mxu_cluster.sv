@@ -55,14 +55,14 @@ module mxu_cluster
   logic                                rst_back_n;
   logic                                rst_ctrl_n;
   logic [TILES-1:0]                    rst_tile_n;
-  logic                                core_ready;
+  logic [1:0]                          ready_code;
 
   // APB crossing
   logic                                apb_req;
   logic [11:0]                         apb_hold_addr;
   logic                                apb_hold_write;
   logic [31:0]                         apb_hold_wdata;
-  logic                                apb_ready_seen;
+  logic [1:0]                          apb_code_seen;
   logic                                core_ack;
   logic [31:0]                         core_rdata;
   logic                                core_error;
@@ -174,13 +174,13 @@ module mxu_cluster
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
-    .apb_ready_seen (apb_ready_seen),
+    .apb_code_seen  (apb_code_seen),
     .rst_early_n    (rst_early_n),
     .rst_front_n    (rst_front_n),
     .rst_back_n     (rst_back_n),
     .rst_ctrl_n     (rst_ctrl_n),
     .rst_tile_n     (rst_tile_n),
-    .core_ready     (core_ready)
+    .ready_code     (ready_code)
   );
 
   // ---------------------------------------------------------------------------
@@ -203,10 +203,10 @@ module mxu_cluster
     .hold_write  (apb_hold_write),
     .hold_wdata  (apb_hold_wdata),
     .core_ack    (core_ack),
-    .core_ready  (core_ready),
+    .ready_code  (ready_code),
     .core_rdata  (core_rdata),
     .core_error  (core_error),
-    .ready_seen  (apb_ready_seen)
+    .code_seen   (apb_code_seen)
   );
 
   mxu_cl_regs u_regs (
