@@ -61,24 +61,29 @@ module mxu_tile_weight_queue (
   assign head_addr  = entry_addr[read_index];
   assign head_data  = entry_data[read_index];
 
-  // Checks start after the first reset that is seen to rise and last four
-  // cycles. Registers power up at random or at all ones, and the staged
-  // reset may rise and fall once before the real one arrives, so a flag
-  // alone would start them on a stale pipeline. The marks are words that no
-  // start state is likely to hold.
-  logic [1:0] reset_cycles_q;
-  logic [7:0] low_mark_q;
+  // Checks start after a reset of four cycles, whatever the state before it.
+  // Registers power up at random, at all ones or unknown, and the staged
+  // reset may rise and fall once before the real one, so a flag alone would
+  // start them on a stale pipeline. The reset edges are counted along marked
+  // words that no start state is likely to hold, and any other word, x
+  // included, starts the count again.
+  logic [7:0] reset_mark_q;
   logic [7:0] checks_mark_q;
   logic       checks_on;
 
   always_ff @(posedge clk) begin
-    if (reset !== 1'b1) begin
-      reset_cycles_q <= '0;
-      low_mark_q     <= 8'h5a;
-    end else if (reset_cycles_q != 2'd3) begin
-      reset_cycles_q <= reset_cycles_q + 2'd1;
+    if (reset === 1'b1) begin
+      case (reset_mark_q)
+        8'h3c:   reset_mark_q <= 8'h69;
+        8'h69:   reset_mark_q <= 8'h96;
+        8'h96:   reset_mark_q <= 8'hc3;
+        8'hc3:   reset_mark_q <= 8'hc3;
+        default: reset_mark_q <= 8'h3c;
+      endcase
+    end else begin
+      reset_mark_q <= 8'h5a;
     end
-    if (reset === 1'b1 && reset_cycles_q == 2'd2 && low_mark_q == 8'h5a) begin
+    if (reset === 1'b1 && reset_mark_q === 8'h96) begin
       checks_mark_q <= 8'ha5;
     end
   end
