@@ -112,8 +112,8 @@ TB_INCLUDE    = $(call design_list,d["bench"]["inc"])
 TB_TOP        = $(call design_list,[d["bench"]["top"]])
 TB_QUICK     := +test=apb +seed=1
 
-.PHONY: test test-model test-checks test-netlist-scripts test-bench
-test: test-model test-checks test-netlist-scripts test-bench
+.PHONY: test test-model test-checks test-netlist-scripts test-bench test-tile-checks
+test: test-model test-checks test-netlist-scripts test-bench test-tile-checks
 
 test-model:
 	@test -d model/tests || { echo "test: model/tests is missing"; exit 1; }
@@ -137,6 +137,54 @@ test-bench:
 	    $(KIT_CELL_MODELS),$(TB_TOP),$(TB_QUICK)) 2>&1 | tee $(BUILD)/test/bench.log
 	@tail -n 1 $(BUILD)/test/bench.log | grep -qx 'BENCH PASS'
 
+# The tile alone at four columns after a reset held from its first edge, in
+# four states and from random start states, each also after a second reset.
+# Two loads two cycles apart must fire the shadow load's overlap assertion in
+# every run, and nothing else may fail. The assertion is found by its text,
+# since its line moves when the file is edited.
+TILE_CHECK_BENCH  := tests/tile_checks/mxu_tile_checks_tb.sv
+TILE_CHECK_DIR    := $(BUILD)/test/tile_checks
+TILE_CHECK_FILES   = $(COMMON_RTL) $(TILE_RTL) $(DESIGN_MODELS) $(TILE_CHECK_BENCH)
+TILE_CHECK_SEEDS  := 1 2 3 4 5 6 7 8
+TILE_CHECK_RESETS := 1 2
+TILE_CHECK_SOURCE := rtl/tile/mxu_tile_shadow.sv
+TILE_CHECK_RULE   := load_request |-> !busy
+
+test-tile-checks:
+	@ls $(TILE_CHECK_FILES) > /dev/null
+	@mkdir -p $(TILE_CHECK_DIR)
+	@line=$$(grep -n -F '$(TILE_CHECK_RULE)' $(TILE_CHECK_SOURCE) | cut -d: -f1 | tr '\n' ' '); \
+	if [ $$(echo $$line | wc -w) -ne 1 ]; then \
+	    echo "tile checks: '$(TILE_CHECK_RULE)' is not on exactly one line of $(TILE_CHECK_SOURCE)"; exit 1; \
+	fi; \
+	line=$$(echo $$line); \
+	expected='$(call SIM_ASSERT_FAILED,$(TILE_CHECK_SOURCE),'"$$line"')'; \
+	failed=0; \
+	for start in four-state $(addprefix random-,$(TILE_CHECK_SEEDS)); do \
+	    for resets in $(TILE_CHECK_RESETS); do \
+	        log=$(TILE_CHECK_DIR)/$$start.resets$$resets.log; \
+	        status=0; \
+	        if [ $$start = four-state ]; then \
+	            $(call RUN_BENCH,,$(TILE_CHECK_FILES),$(KIT_CELL_MODELS),mxu_tile_checks_tb,+resets=$$resets) \
+	                > $$log 2>&1 || status=$$?; \
+	        else \
+	            $(call RUN_BENCH_RANDOM,,$(TILE_CHECK_FILES),$(KIT_CELL_MODELS),mxu_tile_checks_tb,+resets=$$resets,\
+	                mxu_tile,$${start#random-}) > $$log 2>&1 || status=$$?; \
+	        fi; \
+	        fired=$$(grep -c -E "$$expected" $$log || true); \
+	        others=$$(grep -E '$(SIM_ERROR)' $$log | grep -c -v -E "$$expected" || true); \
+	        if [ $$status -eq $(SIM_ASSERT_STATUS) ] && [ $$fired -gt 0 ] && [ $$others -eq 0 ] \
+	           && grep -q '^TILE CHECKS DONE' $$log; then \
+	            echo "tile checks $$start, resets $$resets: pass, load overlap flagged"; \
+	        else \
+	            echo "tile checks $$start, resets $$resets: FAIL, exit $$status, load overlap flagged $$fired times," \
+	                 "$$others other errors, see $$log"; \
+	            failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$failed
+
 # ------------------------------------------------------------------------------
 # Help
 # ------------------------------------------------------------------------------
@@ -159,6 +207,7 @@ signoff: tile-views
 
 help:
 	@echo "make test            model tests and a short testbench run"
+	@echo "make test-tile-checks  tile assertions armed by a reset from the first edge"
 	@echo "make signoff         every level to GDS, the sign-off command and the own checks"
 	@echo "make synth-tile      tile netlist            $(BUILD)/mxu_tile/synth/"
 	@echo "make floorplan-tile  outline, grid, taps, scan flops"

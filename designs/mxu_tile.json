@@ -66,7 +66,7 @@
       "+test=multipass",
       "+test=weights",
       "+test=backpressure",
-      "+test=reset_core",
+      "+test=reset_core,reset_pulse_distance",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=apb",

@@ -220,8 +220,8 @@ run.
        ``core_ready`` low and for a fixed hold after that, so an access open at
        the reset has ended with ``apb_pslverr``, and ``apb_clk`` must run
        during a core reset.
-     - Four-state simulation after reset, ``reset_core``, ``reset_apb``,
-       ``reset_both``
+     - Four-state simulation after reset, ``reset_core``,
+       ``reset_pulse_distance``, ``reset_apb``, ``reset_both``
    * - 18
      - The single result merge cannot be routed. The placed cluster brought
        all six 256-bit result buses, their stages and the merge to one point

@@ -1385,6 +1385,15 @@ below.
        cycle after the reset ends, then an exact job. Last, a reset of 32
        cycles in mid-job with every tile busy, followed by a quiet stretch in
        which every tile must go to sleep.
+   * - ``reset_pulse_distance``
+     - ``rst_n`` low for ``R_CORE`` at each distance of 0 to 40 cycles from
+       the release of a reset of 32 cycles, at several phases of ``apb_clk``,
+       alone and beside a write of ``THRESH2`` whose setup phase ends on the
+       third to sixth ``apb_clk`` edge after that release. Every release must
+       fall in the window of section 8.2. A write that the slave took before
+       the release must have ended before ``wgt_ready`` rises, with
+       ``apb_pslverr`` when it was taken too late to be performed, and no
+       write is performed after the release unless the slave took it then.
    * - ``reset_apb``
      - ``apb_rst_n`` alone at ``R_APB`` right after a write and in mid-access,
        checking that nothing is written twice or started, and an access in the
@@ -1400,13 +1409,18 @@ below.
      - Random jobs, masks, thresholds, weights and back-pressure against the
        model.
 
+A run may name several tests separated by commas, which follow one power-up
+in turn. Sign-off takes at most twelve runs of a bench, so
+``reset_pulse_distance`` follows ``reset_core`` in one run.
+
 Clock gating leaves no trace at the ports, because a gate held open costs
 only power. A second top, ``mxu_cluster_internal_tb``, contains the whole
 testbench and adds checks on the enables of each tile's clock gates in the runs
-``idle``, ``masked``, ``weights``, ``reset_core``, ``apb`` and ``random``. A
-probe is bound into every instance of the clock-gate cell and finds its tile
-and gate by the instance name, which the RTL and a flattened netlist share.
-The checks are listed below. A check fails unless all 36 tile gates are found.
+``idle``, ``masked``, ``weights``, ``reset_core``, ``reset_pulse_distance``,
+``apb`` and ``random``. A probe is bound into every instance of the
+clock-gate cell and finds its tile and gate by the instance name, which the RTL
+and a flattened netlist share. The checks are listed below. A check fails
+unless all 36 tile gates are found.
 
 .. list-table::
    :header-rows: 1
@@ -1444,6 +1458,14 @@ and by the staged reset of the result path. After a ``rst_n`` pulse of
 reset falls two edges after it and empties the output FIFO at the third, and
 the staged reset is released last. Only a pulse that spans no ``clk`` edge,
 which is shorter than ``R_CORE``, would show the staged term.
+
+A third bench drives ``mxu_tile`` alone at ``COLS`` = 4. Its ``rst_n`` is low
+from the first edge for 20 cycles with ``cfg_wake`` high, and one slot is
+written. Two ``bc_load`` two cycles apart must then fire the tile's assertion
+that loads never overlap (section 15). ``make test`` runs it in four states and
+from eight random start states, each also after a second reset of 20 cycles,
+and passes only when that assertion fires in every run and nothing else
+fails.
 
 14.2 Flow runs and scripts
 --------------------------

@@ -129,4 +129,5 @@ top      = "mxu_cluster_internal_tb"
 files    = ["tb/mxu_tb_if.sv", "tb/mxu_tb_pkg.sv", "tb/mxu_cluster_tb.sv", "tb/mxu_tb_gate_probe.sv",
             "tb/mxu_tb_internal_checks.sv", "tb/mxu_cluster_internal_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=idle", "+test=masked", "+test=weights", "+test=reset_core", "+test=apb", "+test=random"]
+plusargs = ["+test=idle", "+test=masked", "+test=weights", "+test=reset_core", "+test=reset_pulse_distance",
+            "+test=apb", "+test=random"]

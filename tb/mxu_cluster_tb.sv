@@ -97,13 +97,14 @@ module mxu_cluster_tb;
 
   initial begin
     int seed;
-    cycle           = 0;
-    errors          = 0;
-    printed         = 0;
-    printed_results = 0;
-    watchdog_cycles = 60000;
-    test_name       = "workload";
-    seed            = 1;
+    cycle            = 0;
+    errors           = 0;
+    printed          = 0;
+    printed_results  = 0;
+    watchdog_cycles  = 60000;
+    test_start_cycle = 0;
+    test_name        = "workload";
+    seed             = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));

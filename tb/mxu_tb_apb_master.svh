@@ -19,12 +19,17 @@ class mxu_tb_apb_master;
   longint take_cycle;
   longint start_take_cycle;
 
+  // clk cycle count at the apb_clk edge at which the slave raised apb_pready
+  // for the last transfer
+  longint answer_cycle;
+
   function new(virtual mxu_tb_if bus);
     this.bus        = bus;
     busy            = 1'b0;
     abort_on_reset  = 1'b1;
     take_cycle       = -1;
     start_take_cycle = -1;
+    answer_cycle     = -1;
     bus.apb_paddr   = '0;
     bus.apb_psel    = 1'b0;
     bus.apb_penable = 1'b0;
@@ -40,8 +45,10 @@ class mxu_tb_apb_master;
   // ---------------------------------------------------------------------------
   task transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit now,
                 output bit [31:0] read_data, output apb_outcome_t outcome, output int cycles);
-    read_data = '0;
-    cycles    = 0;
+    longint edge_cycle;
+    read_data    = '0;
+    cycles       = 0;
+    answer_cycle = -1;
     if (write && address == ADDR_CTRL && data[0])
       start_take_cycle = -1;
     while (busy)
@@ -65,15 +72,18 @@ class mxu_tb_apb_master;
       bus.apb_penable <= 1'b1;
       outcome = APB_TIMEOUT;
       while (cycles <= TIMEOUT_CYCLES) begin
+        edge_cycle = cycle;
         @(posedge bus.apb_clk);
         cycles++;
         if (!bus.pin_apb_rst_n && abort_on_reset) begin
           outcome = APB_ABORTED;
           break;
         end
+        // pready is sampled between edges, so the slave raised it at the last one
         if (bus.apb_pready) begin
-          read_data = bus.apb_prdata;
-          outcome   = bus.apb_pslverr ? APB_ERROR : APB_OKAY;
+          answer_cycle = edge_cycle;
+          read_data    = bus.apb_prdata;
+          outcome      = bus.apb_pslverr ? APB_ERROR : APB_OKAY;
           break;
         end
       end

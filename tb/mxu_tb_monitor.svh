@@ -19,6 +19,14 @@ class mxu_tb_monitor;
   int      release_after_fall;
   bit      released_once;
 
+  // A reset that begins before wgt_ready has shown the last release continues
+  // that reset, and the APB side has not seen the core ready in between
+  bit      continued;
+  bit      continued_long;
+
+  // Cycle in which wgt_ready was first seen high after the last core reset
+  longint  release_cycle;
+
   // Nothing is judged before the power-up reset is asserted
   bit      armed;
 
@@ -71,6 +79,9 @@ class mxu_tb_monitor;
     release_after_rise = -1;
     release_after_fall = -1;
     released_once      = 1'b0;
+    continued          = 1'b0;
+    continued_long     = 1'b0;
+    release_cycle      = -1;
     armed              = 1'b0;
     starts_unknown     = 1'b0;
     unasked_starts     = 0;
@@ -101,7 +112,7 @@ class mxu_tb_monitor;
     forever begin
       @(posedge bus.clk);
       cycle++;
-      if (cycle > watchdog_cycles) begin
+      if (cycle - test_start_cycle > watchdog_cycles) begin
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
         finish_run(board.outstanding(), board.checked, board.wrong);
       end
@@ -119,6 +130,8 @@ class mxu_tb_monitor;
     // Core reset, until wgt_ready shows the release
     if (!bus.pin_rst_n) begin
       if (!in_reset || reset_rise_cycle >= 0) begin
+        continued        = in_reset && bus.wgt_ready !== 1'b1;
+        continued_long   = continued && (reset_low_edges >= LONG_RESET_CYCLES || continued_long);
         in_reset         = 1'b1;
         reset_fall_cycle = cycle;
         reset_rise_cycle = -1;
@@ -189,17 +202,21 @@ class mxu_tb_monitor;
   // wgt_ready rises one cycle after the core's release. The release waits
   // for the APB side to return core_ready low, which at power-up may hold
   // its unknown start value, so the windows apply from the second reset on.
+  // After a long reset, whose low has returned, a reset that continues it is
+  // released a fixed time after its own rise, like a long one.
   function void core_released();
     in_reset           = 1'b0;
+    release_cycle      = cycle;
     release_after_rise = int'(cycle - reset_rise_cycle);
     release_after_fall = int'(cycle - reset_fall_cycle);
     if (release_after_rise < RELEASE_AFTER_RISE + 1)
       fail($sformatf("wgt_ready rose %0d cycles after rst_n, before the release %0d cycles after it",
                      release_after_rise, RELEASE_AFTER_RISE));
-    if (released_once && reset_low_edges >= LONG_RESET_CYCLES && release_after_rise != RELEASE_AFTER_RISE + 1)
+    if (released_once && (reset_low_edges >= LONG_RESET_CYCLES || continued_long)
+        && release_after_rise != RELEASE_AFTER_RISE + 1)
       fail($sformatf("wgt_ready rose %0d cycles after a reset of %0d cycles ended, expected %0d",
                      release_after_rise, reset_low_edges, RELEASE_AFTER_RISE + 1));
-    if (released_once && reset_low_edges == 1
+    if (released_once && reset_low_edges == 1 && !continued
         && (release_after_fall < RELEASE_AFTER_PULSE_MIN + 1 || release_after_fall > RELEASE_AFTER_PULSE_MAX + 1))
       fail($sformatf("wgt_ready rose %0d cycles after a one-cycle reset began, expected %0d to %0d",
                      release_after_fall, RELEASE_AFTER_PULSE_MIN + 1, RELEASE_AFTER_PULSE_MAX + 1));

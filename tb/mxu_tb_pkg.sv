@@ -95,6 +95,7 @@ package mxu_tb_pkg;
   // ---------------------------------------------------------------------------
   longint cycle;
   longint watchdog_cycles;
+  longint test_start_cycle;
   int     errors;
   string  test_name;
 

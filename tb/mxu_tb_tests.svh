@@ -44,24 +44,41 @@ class mxu_tb_tests;
     join_none
   endtask
 
-  task run(string name);
+  // Tests separated by commas run in turn after one power-up
+  task run(string list);
+    string names [$];
+    int    from;
+    from = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
     power_up();
-    case (name)
-      "workload":     test_workload();
-      "idle":         test_idle();
-      "masked":       test_masked();
-      "outliers":     test_outliers();
-      "multipass":    test_multipass();
-      "weights":      test_weights();
-      "backpressure": test_backpressure();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_both":   test_reset_both();
-      "apb":          test_apb();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", name));
-    endcase
+    foreach (names[index]) begin
+      test_start_cycle = cycle;
+      run_one(names[index]);
+    end
     finish_run(board.outstanding(), board.checked, board.wrong);
+  endtask
+
+  task run_one(string name);
+    case (name)
+      "workload":             test_workload();
+      "idle":                 test_idle();
+      "masked":               test_masked();
+      "outliers":             test_outliers();
+      "multipass":            test_multipass();
+      "weights":              test_weights();
+      "backpressure":         test_backpressure();
+      "reset_core":           test_reset_core();
+      "reset_pulse_distance": test_reset_pulse_distance();
+      "reset_apb":            test_reset_apb();
+      "reset_both":           test_reset_both();
+      "apb":                  test_apb();
+      "random":               test_random();
+      default:                fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // ===========================================================================
@@ -1149,6 +1166,149 @@ class mxu_tb_tests;
   endtask
 
   // ===========================================================================
+  // reset_pulse_distance: a one-cycle core reset at each distance from a release
+  // ===========================================================================
+  localparam int PULSE_DISTANCE_MAX = 40;
+
+  // Runs at each distance: the phase of apb_clk, as the clk cycles from an
+  // apb_clk edge to the long reset, and the apb_clk edge after the release at
+  // which a write's setup phase ends (0 for none). The slave acts on a change
+  // of core_ready at the third edge after it, so a write ending there is
+  // taken on its first sight of the release.
+  localparam int PULSE_RUNS = 13;
+  localparam int PULSE_PHASE [PULSE_RUNS] = '{0, 5, 10, 1, 3, 5, 7, 9, 11, 13, 2, 8, 14};
+  localparam int PULSE_EDGE  [PULSE_RUNS] = '{0, 0, 0,  3, 3, 3, 3, 3, 3,  3,  4, 5, 6};
+
+  typedef enum { PULSE_NO_WRITE, PULSE_REFUSED, PULSE_TAKEN_BEFORE, PULSE_TAKEN_AFTER } pulse_write_t;
+
+  // Returns a quarter period after clk edge 'target', so that a pin asked for
+  // there changes at the next falling edge and is first seen at edge target + 1
+  task wait_for_cycle(longint target);
+    if (cycle >= target)
+      fail($sformatf("clk edge %0d waited for in cycle %0d", target, cycle));
+    wait (cycle >= target);
+    #(period_ns / 4.0);
+  endtask
+
+  // A reset of LONG_RESET_CYCLES whose fall comes 'phase' clk cycles after an
+  // apb_clk edge, so its release R is known, then rst_n low at the single
+  // edge R + distance. With write_edge set, a write of THRESH2 has its setup
+  // phase end at that apb_clk edge after R.
+  task pulse_after_release(int distance, int write_edge, int phase, output pulse_write_t kind,
+                           output int after_fall);
+    longint       start;
+    longint       release_edge;
+    longint       fall;
+    bit [31:0]    value;
+    bit [31:0]    expected;
+    bit [31:0]    ignored;
+    apb_outcome_t outcome;
+    int           cycles;
+
+    // Long reset
+    @(posedge bus.apb_clk);
+    start = cycle + 1 + phase;
+    wait_for_cycle(start);
+    bus.rst_n = 1'b0;
+    monitor.core_reset();
+    wait_for_cycle(start + LONG_RESET_CYCLES);
+    bus.rst_n = 1'b1;
+    release_edge = start + LONG_RESET_CYCLES + 1 + RELEASE_AFTER_RISE;
+    fall         = release_edge + distance;
+
+    // Pulse, and the write beside it
+    do
+      value = $urandom & 32'h7777_7777;
+    while (value == THRESH_RESET);
+    outcome = APB_OKAY;
+    cycles  = 0;
+    fork
+      begin
+        wait_for_cycle(fall - 1);
+        bus.rst_n = 1'b0;
+        monitor.core_reset();
+        wait_for_cycle(fall);
+        bus.rst_n = 1'b1;
+      end
+      if (write_edge > 0) begin
+        wait (cycle >= release_edge);
+        repeat (write_edge - 1) @(posedge bus.apb_clk);
+        apb.transfer(1'b1, ADDR_THRESH0 + 12'h8, value, 1'b1, ignored, outcome, cycles);
+      end
+    join
+
+    // Release of the pulse, whose window the monitor checks
+    while (monitor.in_reset && cycle < fall + 4 * RELEASE_AFTER_PULSE_MAX)
+      @(posedge bus.clk);
+    if (monitor.in_reset || monitor.release_cycle <= fall) begin
+      fail($sformatf("no release within %0d cycles of a one-cycle reset in cycle %0d", 4 * RELEASE_AFTER_PULSE_MAX, fall));
+      after_fall = -1;
+    end else begin
+      after_fall = int'(monitor.release_cycle - fall);
+    end
+
+    // A write answered with no wait state was refused at once, so the slave
+    // never took it. One that it took before the release has been answered,
+    // and its request dropped, before the core leaves reset. The core cannot
+    // perform one taken two cycles or less before the reset's first edge, so
+    // that one must end with pslverr.
+    expected = THRESH_RESET;
+    if (write_edge == 0) begin
+      kind = PULSE_NO_WRITE;
+    end else if (cycles - 2 == 0) begin
+      kind = PULSE_REFUSED;
+      if (outcome != APB_ERROR)
+        fail($sformatf("write answered at once ended %s, expected pslverr", outcome.name()));
+    end else if (after_fall < 0 || apb.take_cycle < monitor.release_cycle - 1) begin
+      kind = PULSE_TAKEN_BEFORE;
+      if (apb.answer_cycle < 0 || after_fall < 0 || apb.answer_cycle >= monitor.release_cycle - 1)
+        fail($sformatf("write taken in cycle %0d (reset in cycle %0d, distance %0d) answered in cycle %0d, after wgt_ready rose in cycle %0d",
+                       apb.take_cycle, fall, distance, apb.answer_cycle, monitor.release_cycle - 1));
+      if (apb.take_cycle >= fall - 2 && outcome != APB_ERROR)
+        fail($sformatf("write taken in cycle %0d, beside a reset in cycle %0d, ended %s, expected pslverr",
+                       apb.take_cycle, fall, outcome.name()));
+    end else begin
+      kind = PULSE_TAKEN_AFTER;
+      expected = value;
+      if (outcome != APB_OKAY)
+        fail($sformatf("write taken in cycle %0d, after the release in cycle %0d, ended %s",
+                       apb.take_cycle, monitor.release_cycle - 1, outcome.name()));
+    end
+
+    // Performed only when taken after the release
+    if (kind == PULSE_TAKEN_BEFORE || kind == PULSE_TAKEN_AFTER) begin
+      while (!settled())
+        @(posedge bus.apb_clk);
+      apb_check_value(ADDR_THRESH0 + 12'h8, expected);
+    end
+  endtask
+
+  task test_reset_pulse_distance();
+    pulse_write_t kind;
+    int           after_fall;
+    int           earliest;
+    int           latest;
+    int           count [4];
+    watchdog_cycles = 150000;
+    for (int distance = 0; distance <= PULSE_DISTANCE_MAX; distance++) begin
+      earliest = 1000;
+      latest   = 0;
+      count    = '{default: 0};
+      for (int run = 0; run < PULSE_RUNS; run++) begin
+        pulse_after_release(distance, PULSE_EDGE[run], PULSE_PHASE[run], kind, after_fall);
+        if (kind != PULSE_NO_WRITE)
+          count[kind]++;
+        if (after_fall >= 0) begin
+          earliest = (after_fall < earliest) ? after_fall : earliest;
+          latest   = (after_fall > latest) ? after_fall : latest;
+        end
+      end
+      $display("distance %2d: wgt_ready %0d to %0d cycles after rst_n fell, writes taken before the release %0d, refused %0d, taken after it %0d",
+               distance, earliest, latest, count[PULSE_TAKEN_BEFORE], count[PULSE_REFUSED], count[PULSE_TAKEN_AFTER]);
+    end
+  endtask
+
+  // ===========================================================================
   // reset_apb: apb_rst_n alone, nothing replayed
   // ===========================================================================
   // An access whose setup phase is the first cycle after the APB reset. The
@@ -1482,7 +1642,7 @@ class mxu_tb_tests;
     repeat (100) @(posedge bus.clk);
     apb_check_value(ADDR_STATUS, STATUS_BUSY | STATUS_PENDING | STATUS_DRAIN);
     drains = monitor.drains_done;
-    while (monitor.drains_done == drains && cycle < watchdog_cycles)
+    while (monitor.drains_done == drains && cycle - test_start_cycle < watchdog_cycles)
       @(posedge bus.clk);
     first_end = monitor.drain_last_cycle;
     wait_idle(8000);

@@ -82,8 +82,9 @@ The test command is
 
 which runs the reference model's tests, the tests of the project's own
 checks (the merge of clock-gate copies before the equivalence check among
-them, on good and bad netlists in `tests/cases/gate_copies/`) and one run of
-the testbench in the simulator. `make help` lists the
+them, on good and bad netlists in `tests/cases/gate_copies/`), one run of
+the testbench in the simulator and the tile's assertion runs of
+`tests/tile_checks/`. `make help` lists the
 other targets: synthesis, layout stages, views and pictures of each level
 (`place-tile`, `route-tile`, `tile-views`, `place-cluster`,
 `groute-cluster`, `route-cluster`, `gds-cluster`, ...), equivalence (`equiv-tile`, `equiv-cluster`) and the
