@@ -409,7 +409,10 @@ must follow the steps below.
    * - 3
      - Release them. With ``rst_n`` held low for 32 or more ``clk`` cycles,
        the core leaves reset exactly 20 cycles after ``rst_n`` rises, and
-       ``wgt_ready`` rises one cycle later.
+       ``wgt_ready`` rises one cycle later. After a shorter first reset the
+       core leaves reset no sooner than 20 cycles after ``rst_n`` rises and
+       no later than the later of that and 51 cycles after ``rst_n`` falls,
+       because the synchronizers of the reset handshake start at random.
    * - 4
      - Start APB accesses 6 or more ``apb_clk`` cycles after ``rst_n``
        rises. An earlier access may end with ``apb_pslverr``.

@@ -658,7 +658,15 @@ core reset drops a running job, a pending start and all beats on their way,
 and returns all registers and counters to their reset values. The core leaves
 reset at the release given in the Sadachbia-MXU Specification, section 8.2,
 which waits for the APB side. ``wgt_ready`` rises one cycle after the release
-without any register write, and ``act_ready`` stays low until a job starts. A
+without any register write, and ``act_ready`` stays low until a job starts.
+The release comes exactly 20 cycles after ``rst_n`` rises when ``rst_n`` was
+low for 32 or more cycles, and 36 to 51 cycles after ``rst_n`` falls after a
+one-cycle pulse, however soon after the previous release. A pulse whose first
+edge is the release edge itself continues the previous reset. A reset that
+begins at power-up, or before two ``apb_clk`` edges and then two ``clk``
+edges have passed with both clocks running, may be released as early as 20
+cycles after ``rst_n`` rises, because the reset handshake's synchronizers
+start at random. A
 transfer offered in the first cycle after the reset ends waits for ready.
 
 While the core is in reset the APB side keeps running. It acts on each change

@@ -826,13 +826,14 @@ The core leaves reset in the steps below.
      - The synchronized reset drops ``core_ready`` at the next ``clk`` edge,
        and the staged resets of the units and tiles at the edge after.
    * - 2
-     - ``core_ready`` crosses to the APB side through a two-flop synchronizer,
-       and the APB side's synchronized copy returns to the core through
-       another.
+     - ``core_ready`` crosses to the APB side as a two-bit Gray code that
+       steps once at each change of ``core_ready`` (00, 01, 11, 10, ready at
+       even parity). Each bit passes a two-flop synchronizer, and the APB
+       side's synchronized code returns to the core through two more.
    * - 3
-     - Once the core's reset synchronizer has released and the returned copy
-       shows ``core_ready`` low, a counter holds the core in reset for 16
-       more cycles.
+     - Once the core's reset synchronizer has released and the returned code
+       equals the core's own, a counter holds the core in reset for 16 more
+       cycles.
    * - 4
      - A first staging register and, one cycle later, a register beside each
        unit and each tile release the core.
@@ -841,22 +842,46 @@ The core leaves reset in the steps below.
 
 The hold starts only after the APB side has seen ``core_ready`` low, so an
 access in flight there has ended with ``apb_pslverr`` and dropped its request
-before the core leaves reset. The counted cycles cover the request
-synchronizer, so that the aborted request is seen low, and the tile's own reset
-flip-flop, root
-enable flip-flop and unit gates. The tiles' ``rst_n`` is therefore low for at
+before the core leaves reset. A reset steps the code to the not-ready code
+that the previous reset did not use, so a code that the previous reset and
+release left in the synchronizers never starts the hold. Each step changes one
+bit, so a synchronizer that samples two quick steps at once reads a code
+that was held or the code opposite the middle one, which has the middle
+one's readiness. The counted cycles cover the ``apb_clk`` edge at which the
+APB side ends the access after it has seen the code (one period, 15 cycles at
+the periods of section 6), the request synchronizer, so that the aborted
+request is seen low, and the tile's own reset flip-flop, root enable
+flip-flop and unit gates. The tiles' ``rst_n`` is therefore low for at
 least 18 cycles with every clock gate forced open, and each register with a
 reset sees several reset edges. The hold is the reason why ``apb_clk`` must run
 during a core reset.
 
 The release comes 18 cycles after the later of two events, the synchronizer's
-release 2 cycles after ``rst_n`` rises, and the return of ``core_ready`` low.
+release 2 cycles after ``rst_n`` rises, and the return of this reset's code.
 At the periods of section 6, one ``apb_clk`` period is 15 ``clk`` cycles, and
 each synchronizer takes up to two edges of its clock, so the return comes 18 to
 33 cycles after ``rst_n`` falls. When ``rst_n`` is low for 32 or more cycles,
 the units and tiles therefore leave reset exactly 20 cycles after ``rst_n``
 rises. After a one-cycle pulse they leave reset 36 to 51 cycles after ``rst_n``
-falls, depending on the phase of ``apb_clk``.
+falls, depending on the phase of ``apb_clk`` and at any distance from the
+previous release. A reset whose first edge comes before ``core_ready`` has
+risen again (the edge of the release itself) does not step the code and
+continues the previous reset. Its release comes 18 cycles after the later of
+its synchronizer's release and the return of the previous reset's code, so 20
+cycles after ``rst_n`` rises when the previous reset was 32 or more cycles
+long.
+
+At power-up the code and all four synchronizer stages start at random, so a
+returned code may equal the core's own before the APB side has seen it. A
+reset of 32 or more cycles from power-up is released exactly 20 cycles after
+``rst_n`` rises. A shorter one, and any reset that begins before two
+``apb_clk`` edges and then two ``clk`` edges have passed with both clocks
+running, is released no sooner than 20 cycles after ``rst_n`` rises and no
+later than the later of that and 51 cycles after ``rst_n`` falls. An access
+that the APB side takes in that time is never performed, because the core
+performs nothing after its reset until it has seen the request low (section
+9). In four-state simulation the code starts at 00, since a code without a reset
+can never leave x there.
 
 The APB reset clears only the APB state machine, its request and its response
 registers, which need one edge. The synchronizer holds them in reset until two
@@ -904,8 +929,8 @@ them no sooner than two of its own edges after the qualifying level reaches its
 synchronizer. Each path between the clocks is therefore held to a maximum
 delay of 1,300 ps (two ``clk`` periods, less an allowance for the skew between
 a synchronizer and the registers that it qualifies), with the hold check
-removed. The synchronizers of the request, the acknowledge, ``core_ready`` and
-its returned copy carry no reset.
+removed. The synchronizers of the request, the acknowledge, the readiness code
+and its returned copy carry no reset, and neither does the code.
 
 While the APB side sees ``core_ready`` low, it answers each access at once with
 ``apb_pslverr`` and does not raise the request. An access whose request is high
@@ -1523,6 +1548,16 @@ test, named in its commit. The changes made so far are listed below.
      - The weight router's credit counts move to the hub, and the credit
        return is registered beside the tile and at the hub (section 5.3)
      - Setup at SS missed by 398 ps on the credit loop (run 09)
+   * - ``cd970e4``
+     - ``core_ready`` and its echo cross as a two-bit Gray code, and the
+       hold counts only the return of this reset's code (section 8.2)
+     - A core reset soon after a release left reset early (the
+       ``reset_pulse_distance`` test, section 14.1)
+   * - ``1dfe146``
+     - The tile's assertions arm after four reset edges from any start
+       state
+     - A tile reset held from the first edge never armed the shadow block's
+       and weight queue's checks (the tile's assertion runs, section 14.1)
 
 The die outline that the tiles at 64% utilization and the 12 um channels give
 is an L of 125,210.5 um2: a bounding box of 347.976 by 479.79 um with the
