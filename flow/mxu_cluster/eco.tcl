@@ -434,6 +434,33 @@ puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # ------------------------------------------------------------------------------
+# Last hold cells on sign-off's parasitics
+# ------------------------------------------------------------------------------
+# The slew repair and the moves towards tile outputs come after the hold
+# cells. In run 22 a buffer moved towards tile 5's result output (535 ps of
+# slew) left its stage register 0.2 ps short of hold at sign-off, and a hold
+# cell placed for 8.1 ps beside it read -1.8 ps. The routed design is
+# therefore extracted once more as sign-off extracts it, and each end still
+# under 5 ps of hold gets a hold cell as above, before the last route.
+set ::env(EXTRACT_DEF)  $output/last.def
+set ::env(EXTRACT_SPEF) $output/last.spef
+write_def $::env(EXTRACT_DEF)
+exec {*}$::env(EXTRACT) $::env(EXTRACT_SCRIPT) > $output/extract_last.log 2>@1
+foreach corner {slow fast} { read_spef -corner $corner $::env(EXTRACT_SPEF) }
+puts [format "eco: routed, setup %.1f ps, hold %.1f ps" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+global_route -start_incremental
+window_sites
+puts "eco: [pad_hold $pad_masters 5 40 150] hold cells added after the route"
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args
+global_connect
+layout_extract $rules
+puts [format "eco: last, setup %.1f ps, hold %.1f ps" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# ------------------------------------------------------------------------------
 # Route check
 # ------------------------------------------------------------------------------
 layout_route_check $output/violations.txt
