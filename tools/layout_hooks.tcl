@@ -37,6 +37,12 @@ proc layout_clock_tree_bounded {max_slew max_skew buffers root} {
         -clone_clock_gates
 }
 
+# Register pins that the input ports reach through logic alone, and register
+# clock pins from which logic alone reaches the output ports
+proc layout_port_register_pins {inputs outputs} {
+    concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]
+}
+
 # Keeps nets on a range of layers through global and detailed routing
 proc layout_net_layers {nets layers} {
     set_net_routing -layers $layers $nets
