@@ -367,12 +367,80 @@ set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 layout_repair_design 10
 
+# Sign-off holds each port register's clock within 33.3 ps of the mean over
+# its clock's port registers at SS. In run 22 the core reset synchronizer's
+# two flip-flops, on a leaf beside tile 0's branches, read 37.6 ps before
+# that mean. A register that a port reaches, or that reaches a port, through
+# logic alone and whose clock reads more than 32 ps early gets SLVT buffers
+# before its clock pin, one at a time, until it reads within 15 ps of the
+# mean. An RVT buffer overshot: one took those two from 39 ps early to 17 ps
+# late in a trial.
+proc slow_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text $at+10 end] %f:%f early late] != 2} {
+        error "eco: no arrival of clk at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] in {clk apb_clk scan_en test_mode} || [string match scan_in* [get_name $port]]} continue
+    lappend port_inputs $port
+}
+set port_registers {}
+foreach pin [layout_port_register_pins $port_inputs [all_outputs]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_pins $name]} { dict set port_registers $name [dict get $clock_pins $name] }
+}
+set arrivals [dict map {name pin} $port_registers { slow_clock_arrival $pin }]
+set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "eco: %d port registers of clk, mean clock arrival %.1f ps at SS" [dict size $arrivals] $mean]
+set early {}
+dict for {name arrival} $arrivals {
+    if {$arrival < $mean - 32.0} {
+        set pin [dict get $port_registers $name]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+dict for {net pins} $early {
+    set before [slow_clock_arrival [lindex $pins 0]]
+    set count  0
+    set box [[$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    while {[slow_clock_arrival [lindex $pins 0]] < $mean - 15.0} {
+        if {[incr count] > 4} { error "eco: port registers on $net stay early after 4 buffers" }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
+            -buffer_name clkdelay_port -net_name clknet_delay_port
+    }
+    puts [format "eco: %d port registers on %s from %.1f to %.1f ps" [llength $pins] $net $before \
+              [slow_clock_arrival [lindex $pins 0]]]
+}
+
 # Sign-off holds the registers' clock pins to 60 ps of slew at TT, which the
 # flow does not time. At SS the same pins read 1.13 times their TT slew
 # (68.4 against 60.4 ps at the worst, a leaf of 100 um, run 12), so a leaf
-# buffer whose registers read over 66 ps at SS is given the next larger size.
+# buffer whose registers read over 66 ps at SS is given larger sizes, one at
+# a time, until they read 66 ps or less or the largest size is reached. A
+# leaf of the register file's settings that spans 165 um along the channel
+# read 61.7 ps at TT after one size and 61.8 ps at the largest, since its
+# wire sets the slew at the far end (run 22).
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
                 BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
 set slow_leaves {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] <= 66.0 && [get_property $pin slew_max_fall] <= 66.0} continue
@@ -380,10 +448,15 @@ foreach pin [all_registers -clock_pins] {
     dict set slow_leaves [get_full_name [get_cells -of_objects $driver]] 1
 }
 foreach leaf [dict keys $slow_leaves] {
-    set size [lsearch $leaf_sizes [get_property [get_cells $leaf] ref_name]]
-    if {$size < 0 || $size == [llength $leaf_sizes] - 1} { error "eco: clock leaf $leaf has no larger size" }
-    replace_cell [get_cells $leaf] [lindex $leaf_sizes [expr {$size + 1}]]
-    puts "eco: clock leaf $leaf to [lindex $leaf_sizes [expr {$size + 1}]]"
+    set before [leaf_slew $leaf]
+    while {[leaf_slew $leaf] > 66.0} {
+        set size [lsearch $leaf_sizes [get_property [get_cells $leaf] ref_name]]
+        if {$size < 0} { error "eco: clock leaf $leaf is not one of the leaf sizes" }
+        if {$size == [llength $leaf_sizes] - 1} break
+        replace_cell [get_cells $leaf] [lindex $leaf_sizes [expr {$size + 1}]]
+    }
+    puts [format "eco: clock leaf %s to %s, %.1f to %.1f ps at SS" $leaf \
+              [get_property [get_cells $leaf] ref_name] $before [leaf_slew $leaf]]
 }
 # A tile's output stage drives its wire alone, and sign-off holds it to 320
 # ps of slew at SS. Tile 5's result pins stand in the stretch of the spine
@@ -441,7 +514,10 @@ puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
 # slew) left its stage register 0.2 ps short of hold at sign-off, and a hold
 # cell placed for 8.1 ps beside it read -1.8 ps. The routed design is
 # therefore extracted once more as sign-off extracts it, and each end still
-# under 5 ps of hold gets a hold cell as above, before the last route.
+# under 10 ps of hold gets a hold cell as above, before the last route. With
+# 5 ps, the cells of that pass and their route left the same register 1.7 ps
+# short at sign-off in a later trial, where this extraction had read it above
+# 5 ps.
 set ::env(EXTRACT_DEF)  $output/last.def
 set ::env(EXTRACT_SPEF) $output/last.spef
 write_def $::env(EXTRACT_DEF)
@@ -451,7 +527,7 @@ puts [format "eco: routed, setup %.1f ps, hold %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 global_route -start_incremental
 window_sites
-puts "eco: [pad_hold $pad_masters 5 40 150] hold cells added after the route"
+puts "eco: [pad_hold $pad_masters 10 40 150] hold cells added after the route"
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
