@@ -13,6 +13,7 @@ exit status: 0 no negative slack, 1 negative slack, 2 a summary, mode or
 figure is missing or a line can't be read."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -62,6 +63,11 @@ def read_summary(path):
     return summary
 
 
+def met(worst, total):
+    """A slack rounded to -0.0, or any negative total, is a miss."""
+    return worst >= 0 and math.copysign(1.0, worst) > 0 and total >= 0 and math.copysign(1.0, total) > 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("summaries", nargs="+")
@@ -94,9 +100,9 @@ def main():
                  if kind == "WNS"]
         for check, corner, value in sorted(worst, key=lambda row: (row[0] != "setup", row[1])):
             total = summary["figures"][(check, corner, "TNS")]
-            verdict = "PASS" if value >= 0 else "FAIL"
+            verdict = "PASS" if met(value, total) else "FAIL"
             failed += verdict == "FAIL"
-            print(f"{mode:<7} {check:<6} {corner:<7} {value:>10.1f} {total:>12.1f}  {verdict}")
+            print(f"{mode:<7} {check:<6} {corner:<7} {value:>10.2f} {total:>12.2f}  {verdict}")
 
     drivers = [f"{mode} {summaries[mode]['unannotated drivers']}" for mode in args.modes
                if "unannotated drivers" in summaries[mode]]
@@ -105,7 +111,7 @@ def main():
     print("worst paths")
     for mode in args.modes:
         for check, corner, slack, ends in summaries[mode]["paths"]:
-            print(f"  {mode:<6} {check:<6} {corner:<3} {slack:>9.1f} ps  {ends}")
+            print(f"  {mode:<6} {check:<6} {corner:<3} {slack:>9.2f} ps  {ends}")
 
     verdict = "FAIL" if failed else "PASS"
     if trial:

@@ -13,14 +13,16 @@ counts otherwise. Exit 1 on a failure, 2 when the summary or a
 required figure is missing or a line can't be read."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
-# Figures and their bounds: (summary name, pending key, test)
+# Figures and their bounds: (summary name, pending key, test). A slack printed
+# as -0.0 is a small negative one rounded, and fails like any other.
 BOUNDS = [
-    ("setup WNS",               "setup",        lambda v: v >= 0.0),
-    ("hold WNS",                "hold",         lambda v: v >= 0.0),
+    ("setup WNS",               "setup",        lambda v: v >= 0.0 and math.copysign(1.0, v) > 0),
+    ("hold WNS",                "hold",         lambda v: v >= 0.0 and math.copysign(1.0, v) > 0),
     ("unconstrained endpoints", "unconstrained", lambda v: v == 0),
     ("unplaced instances",      "placement",    lambda v: v == 0),
     ("placement violations",    "placement",    lambda v: v == 0),

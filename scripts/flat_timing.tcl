@@ -93,11 +93,11 @@ foreach {check side corner} [list setup max $setup_corner hold min $hold_corner]
     set scene [sta::find_scene $corner]
     set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    puts $summary [format "%-30s %.1f ps" "$check $corner WNS" $worst]
-    puts $summary [format "%-30s %.1f ps" "$check $corner TNS" $total]
+    puts $summary [format "%-30s %.2f ps" "$check $corner WNS" $worst]
+    puts $summary [format "%-30s %.2f ps" "$check $corner TNS" $total]
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 3 -sort_by_slack]
     foreach path [lrange $paths 0 2] {
-        puts $summary [format "%-30s %.1f ps  %s -> %s" "$check $corner path" [get_property $path slack] \
+        puts $summary [format "%-30s %.2f ps  %s -> %s" "$check $corner path" [get_property $path slack] \
                            [get_full_name [get_property $path startpoint]] \
                            [get_full_name [get_property $path endpoint]]]
     }

@@ -30,6 +30,12 @@ def test_negative_setup_fails():
     assert "u_gather.g_stage[5].u_cg_stage.u_icg/ENA" in out
 
 
+def test_setup_rounded_to_negative_zero_fails():
+    code, out = run("func_setup_negative_zero.txt", "shift_good.txt")
+    assert code == 1
+    assert out.splitlines()[-1] == "flat timing: FAIL"
+
+
 def test_negative_hold_fails():
     code, out = run("func_good.txt", "shift_hold_negative.txt")
     assert code == 1

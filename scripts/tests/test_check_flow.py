@@ -30,6 +30,12 @@ def test_negative_slack_fails_without_pending_row():
     assert "FAIL  setup WNS" in out
 
 
+def test_slack_rounded_to_negative_zero_fails():
+    code, out = run("negative_zero_slack.txt")
+    assert code == 1
+    assert "FAIL  setup WNS" in out
+
+
 def test_negative_slack_open_with_pending_row():
     code, out = run("negative_slack.txt", pending="listed")
     assert code == 0
