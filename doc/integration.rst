@@ -18,11 +18,11 @@ APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
 The block is not signed off. The views below come from the routed
-databases of run 21 (commit ``161adab``). The cluster's own sign-off passes
-its timing checks there, setup by 5.6 ps and hold by 7.2 ps, and is open
-only on its outline goals, which the sign-off command does not measure
-under their names, and on the tile's level, open for the same reason, as
-run 21 records. Figures
+databases of run 22 (commit ``b4cb4d3``). The tile's sign-off passes there.
+The cluster's own sign-off passes its timing checks, setup by 1.0 ps and
+hold by 6.2 ps, and is open only on the slew at eight clock pins of the
+register file's column masks (61.8 ps at TT against 60 ps), as run 22
+records. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -190,7 +190,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 21, commit ``161adab``). The limit on the spread is 5% of the
+record (run 22, commit ``b4cb4d3``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -205,31 +205,31 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 522.5 ps
-     - 15.6 ps
+     - 516.4 ps
+     - 29.0 ps
      - 1,092
-     - 75.5 ps
-     - 0.3 ps
+     - 69.3 ps
+     - 0.5 ps
      - 84
    * - TT
-     - 407.8 ps
-     - 11.9 ps
+     - 416.9 ps
+     - 26.5 ps
      - 1,092
-     - 57.3 ps
-     - 0.4 ps
+     - 51.9 ps
+     - 0.5 ps
      - 84
    * - FF
-     - 346.7 ps
-     - 11.0 ps
+     - 365.4 ps
+     - 25.9 ps
      - 1,092
-     - 48.3 ps
-     - 0.4 ps
+     - 43.3 ps
+     - 0.5 ps
      - 84
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 21, the committed views
-written from the build of ``161adab``).
+tables' first clock transition is listed below (run 22, the committed views
+written from the build of ``b4cb4d3``).
 
 .. list-table::
    :header-rows: 1
@@ -240,25 +240,25 @@ written from the build of ``161adab``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 468 to 666 ps
-     - 53 to 61 ps
-     - 156 and 252 ps
+     - 436 to 610 ps
+     - 46 to 50 ps
+     - 157 and 246 ps
    * - TT
-     - 352 to 471 ps
-     - 43 to 48 ps
-     - 111 and 168 ps
+     - 329 to 478 ps
+     - 37 to 40 ps
+     - 110 and 167 ps
    * - FF
-     - 287 to 406 ps
-     - 38 to 42 ps
-     - 105 and 135 ps
+     - 270 to 429 ps
+     - 33 to 36 ps
+     - 105 and 155 ps
 
 The latest ``clk`` arrival is a tile's register: since run 19 the tiles'
 clock pins take one or two more delay buffers, so that their result outputs
 meet hold at the top without hold cells (595 at SS in run 18).
 
-The view gives ``clk`` a minimum period of 645.0 ps at SS, 492.0 ps at TT and
-417.4 ps at FF, all below the 666.7 ps period (run 21; 644.3 ps at SS in run
-19). Run 12's view gave
+The view gives ``clk`` a minimum period of 655.5 ps at SS, 525.7 ps at TT and
+468.0 ps at FF, all below the 666.7 ps period (run 22; 645.0 ps at SS in run
+21). Run 12's view gave
 673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
 scan input, then missed by.
 
@@ -303,7 +303,7 @@ wide, the straps of each net repeat at a 6.0 um pitch across the outline, and
 a strap of the other net stands midway between two of them, 1.04 um from each.
 The ``VDD`` pins stand at x 3.02 to 4.98 um, 9.02 to 10.98 um and so on, and
 the ``VSS`` pins at x 0.02 to 1.98 um, 6.02 to 7.98 um and so on (LEF abstract
-of run 21). The bumps stand on a 48 um grid whose first centre is at 20.988,
+of run 22). The bumps stand on a 48 um grid whose first centre is at 20.988,
 23.86 um, and alternate between ``VDD`` and ``VSS`` in both directions,
 starting with ``VDD``. The column nearest the spine is set back so that its
 pads clear the notch, and only bumps whose 16 um pad lies wholly over the
@@ -327,18 +327,18 @@ own network ends at the bumps and takes none of it.
    * - ``mxu_tile``
      - 0.3%
      - 0.197% on ``VDD`` (1.24 mV), 0.192% on ``VSS``
-     - run 21, build of commit ``161adab``
+     - run 22, build of commit ``b4cb4d3``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.760% on ``VDD`` (11.1 mV), 1.893% on ``VSS`` (11.9 mV)
-     - run 21, commit ``161adab``
+     - 1.584% on ``VDD`` (9.98 mV), 1.847% on ``VSS`` (11.6 mV)
+     - run 22, commit ``b4cb4d3``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.446% on ``VDD``, 2.606% on ``VSS``
-     - ``make check-ir-sum`` on run 21
+     - 2.226% on ``VDD``, 2.549% on ``VSS``
+     - ``make check-ir-sum`` on run 22
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 570.9 mW (run 21), of which each tile
+the workload run's vector phase is 570.7 mW (run 22), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -435,8 +435,8 @@ its own flat figure for every check and clock, and the check fails where one
 differs by more than 5 ps or has figures on one side only. Up to run 12 the
 tables were read at the 5 fF alone, which put every output 5 to 37 ps early
 in the comparison although the view itself was right. The largest
-difference of each kind, over all 760 ports, is listed below (run 21, build
-of commit ``161adab``, view minus flat).
+difference of each kind, over all 760 ports, is listed below (run 22, build
+of commit ``b4cb4d3``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -447,22 +447,22 @@ of commit ``161adab``, view minus flat).
      - TT
      - FF
    * - Setup at the inputs
-     - +2.4 ps (``scan_in[0]``)
-     - +1.9 ps (``scan_in[0]``)
-     - +1.2 ps (``scan_in[0]``)
+     - +2.2 ps (``scan_in[0]``)
+     - -0.3 ps (``scan_in[2]``)
+     - -0.3 ps (``scan_in[1]``)
    * - Hold at the inputs
-     - -2.1 ps (``scan_in[0]``)
-     - -1.6 ps (``scan_in[0]``)
-     - -1.0 ps (``scan_in[0]``)
+     - -1.2 ps (``scan_in[0]``)
+     - +0.3 ps (``scan_in[2]``)
+     - +0.4 ps (``scan_in[1]``)
    * - Latest clock-to-output
-     - +0.9 ps (``res_data[178]``)
-     - +1.1 ps (``res_data[70]``)
-     - +0.9 ps (``res_data[79]``)
+     - +0.9 ps (``res_data[55]``)
+     - +1.1 ps (``res_data[79]``)
+     - +1.0 ps (``res_data[76]``)
    * - Earliest clock-to-output
-     - -0.7 ps (``res_data[98]``)
-     - -0.6 ps (``res_data[114]``)
-     - -0.4 ps (``res_data[114]``)
+     - -0.6 ps (``res_data[37]``)
+     - -0.5 ps (``res_data[123]``)
+     - -0.5 ps (``res_data[123]``)
 
-The check passes, with no port beyond 2.4 ps. The view can therefore stand
+The check passes, with no port beyond 2.2 ps. The view can therefore stand
 for the cluster in the die's timing at each corner, within the 5 ps that the
 check allows.

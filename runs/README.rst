@@ -228,6 +228,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,363
      - ``161adab``
+   * - 22
+     - cluster
+     - sign-off
+     - -0.0
+     - -0.0
+     - +7.2
+     - 659
+     - 0
+     - 6,379
+     - ``b4cb4d3``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -258,11 +268,12 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 19, tile result outputs meeting hold without hold cells, clock trunks held, tile 5's result buffers spread: ``19_cluster_result_hold.rst``
 - Run 20, the register file's settings out of the front band, not taken: ``20_cluster_front_band_settings.rst``
 - Run 21, the register file's settings moved below job control's copies after the tree: ``21_cluster_settings_channel.rst``
+- Run 22, the reset handshake's readiness code and the tile's assertions, the cluster laid out again: ``22_cluster_reset_code.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` and
 ``mxu_cluster_placed.png`` from the final and placed DEF of commit
-``161adab``, run 21, whose placement is run 18's; ``mxu_tile_routed.png`` from the tile's final of
+``b4cb4d3``, run 22; ``mxu_tile_routed.png`` from the tile's final of
 ``003a282``, unchanged since). The file ``signoff.csv`` is written by the
 sign-off command's ``--record`` option, from the tile's run of record 05 and
-the cluster's run of record 21.
+the cluster's run of record 22.
