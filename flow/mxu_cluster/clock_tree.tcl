@@ -8,6 +8,150 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Settings to the channel
+# ------------------------------------------------------------------------------
+# The register file stands in the east band and job control's copies of its
+# thresholds and column masks at the front end's west end, so each setting
+# ran the front band's length to its copy: 57 of the 450 nets across the band
+# at x 283 um in run 19. Once the tree stands, each of these registers moves
+# to the channel between tiles 2 and 3, straight below its copy, so that the
+# wire rises over tile 3 on M7, with the gate that holds its value. Each group
+# that shared a clock buffer gets a copy of it for each stretch of up to
+# 50 um of the channel that its registers take, placed among them, on the
+# input of the leaf of the same clock that stands nearest: the old buffer's
+# wire down to the channel left their clock pins at 176 ps of slew at TT
+# (limit 60 ps, a trial of run 21); one copy at the centre of a group that
+# spread over 166 um left its far registers, 83 um away, at 61.8 ps (run
+# 22); and copies on the old buffer's input, 228 um from the stretch at
+# x 172 um, read 327 ps of slew at their input (limit 320 ps, a trial of run
+# 23). The tree above every other register stays as it was. The buffers on
+# their old data wires go, and the repairs that follow buffer the new ones.
+proc settings_to_channel {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set row   [expr {round(0.27 * $dbu)}]
+    set tile3 [[$block findInst u_tile3] getBBox]
+    set top   [expr {int(floor(([$tile3 yMin] - $dbu) / double($row))) * $row}]
+    set rows  30
+    set moved 0
+    set path_buffers {}
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_regs\.(thresh|col_mask)_q\[} $name]} continue
+
+        # Copies in the front band, through buffers
+        set xs {}
+        set buffers {}
+        set nets {}
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+        }
+        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach term [$net getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set load [$term getInst]
+                    if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]] && ![$load isDoNotTouch]} {
+                        lappend buffers $load
+                        lappend next [[$load findITerm Y] getNet]
+                    } elseif {[lindex [$load getLocation] 1] >= [$tile3 yMax]} {
+                        lappend xs [lindex [$load getLocation] 0]
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {![llength $xs]} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {$top - (1 + $moved % $rows) * $row}]
+        $inst setLocation $x $y
+        lappend path_buffers {*}$buffers
+
+        set data [[$inst findITerm D] getNet]
+        if {$data ne "NULL" && [llength [$data getITerms]] == 2} {
+            foreach term [$data getITerms] {
+                set gate [$term getInst]
+                if {[$term isOutputSignal] && ![[$gate getMaster] isSequential]} {
+                    $gate setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+                }
+            }
+        }
+
+        set clock [[$inst findITerm CLK] getNet]
+        foreach term [$clock getITerms] {
+            if {[$term isOutputSignal]} { dict lappend leaves [[$term getInst] getName] [list $inst $x $y] }
+        }
+        incr moved
+    }
+
+    # A clock buffer among each stretch of a group, on the input of the leaf
+    # of the same clock that stands nearest to the stretch
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> clock]} {
+            lassign [$inst getLocation] x y
+            lappend others [list $inst $clock $x $y]
+        }
+    }
+    set stretch [expr {50 * $dbu}]
+    set count 0
+    dict for {leaf_name sinks} $leaves {
+        set leaf  [$block findInst $leaf_name]
+        regexp {^clkbuf_leaf_\d+_(.+)$} $leaf_name -> leaf_clock
+        set parts {}
+        set part  {}
+        foreach sink [lsort -integer -index 1 $sinks] {
+            if {[llength $part] && [lindex $sink 1] - [lindex $part 0 1] > $stretch} {
+                lappend parts $part
+                set part {}
+            }
+            lappend part $sink
+        }
+        lappend parts $part
+        foreach part $parts {
+            set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_settings_$count]
+            set net    [odb::dbNet_create $block clknet_settings_$count]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach sink $part {
+                lassign $sink inst x y
+                set term [$inst findITerm CLK]
+                $term disconnect
+                $term connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set cx [expr {$sum_x / [llength $part]}]
+            set cy [expr {$sum_y / [llength $part]}]
+            set nearest $leaf
+            set best    inf
+            foreach other $others {
+                lassign $other inst clock x y
+                if {$clock ne $leaf_clock} continue
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best} { set best $distance; set nearest $inst }
+            }
+            [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+            $buffer setLocation $cx $cy
+            $buffer setPlacementStatus PLACED
+            puts [format "settings: clkbuf_settings_%d for %d registers on the input of %s, %.1f um away" \
+                      $count [llength $part] [$nearest getName] [expr {$best / double($dbu)}]]
+            incr count
+        }
+    }
+
+    set path_buffers [lsort -unique $path_buffers]
+    if {[llength $path_buffers]} {
+        remove_buffers [get_cells [lmap inst $path_buffers { $inst getName }]]
+    }
+    puts "settings: $moved register file cells moved to the channel, $count clock buffers, [llength $path_buffers] buffers removed"
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 # The core clock enters on the south edge and climbs the spine to the top's

@@ -371,10 +371,12 @@ layout_repair_design 10
 # its clock's port registers at SS. In run 22 the core reset synchronizer's
 # two flip-flops, on a leaf beside tile 0's branches, read 37.6 ps before
 # that mean. A register that a port reaches, or that reaches a port, through
-# logic alone and whose clock reads more than 32 ps early gets SLVT buffers
+# logic alone and whose clock reads more than 28 ps early gets SLVT buffers
 # before its clock pin, one at a time, until it reads within 15 ps of the
 # mean. An RVT buffer overshot: one took those two from 39 ps early to 17 ps
-# late in a trial.
+# late in a trial. Sign-off's extraction read seven port registers more
+# than 33.3 ps early, the worst a result register at 35.3 ps, that this
+# step, then from 32 ps on, had left (a trial of run 23).
 proc slow_clock_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set at [string first "(clk ^) r " $text]
@@ -405,7 +407,7 @@ set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $ar
 puts [format "eco: %d port registers of clk, mean clock arrival %.1f ps at SS" [dict size $arrivals] $mean]
 set early {}
 dict for {name arrival} $arrivals {
-    if {$arrival < $mean - 32.0} {
+    if {$arrival < $mean - 28.0} {
         set pin [dict get $port_registers $name]
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
     }
@@ -495,6 +497,33 @@ foreach pin [get_pins -quiet u_tile*/rs_*] {
     }
 }
 puts "eco: $tile_loads cells moved towards tile outputs"
+
+# A tile's input pin has the slew limit of the tile's own view, 300.2 ps at
+# FF and 300.9 ps at TT, below the cells' 320 ps. In a trial of run 23 tile
+# 0's scan enable, at the end of 174 um of wire from a BUFx24 buffer that the
+# repairs had left 100 um away, read 313.0 ps at FF and 304.3 ps at TT at
+# sign-off, where the flow read 310.6 ps and no miss against the view of its
+# slow corner. The loads of a net into a tile input whose slew reads over
+# 270 ps get a buffer halfway between the net's driver and that pin.
+set tile_inputs 0
+foreach pin [get_pins -quiet u_tile*/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 270.0} continue
+    set net    [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { error "eco: no single driver of [get_full_name $net] found" }
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] - pin_x pin_y
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] - from_x from_y
+    set location [list [expr {($pin_x + $from_x) / 2.0 / $dbu}] [expr {($pin_y + $from_y) / 2.0 / $dbu}]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $loads -location $location \
+        -buffer_name tile_input -net_name tile_input_net
+    puts [format "eco: buffer at (%.1f, %.1f) um for %d loads of %s, %.1f ps at %s" {*}$location \
+              [llength $loads] [get_full_name $net] $slew [get_full_name $pin]]
+    incr tile_inputs
+}
+puts "eco: $tile_inputs tile inputs buffered"
 
 detailed_placement
 global_route -end_incremental
