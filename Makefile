@@ -198,7 +198,7 @@ test-tile-checks:
 # committed supply sources must match the grid's bumps.
 .PHONY: signoff
 signoff: tile-views
-	$(MAKE) place-cluster groute-cluster route-cluster gds-cluster equiv-tile equiv-cluster
+	$(MAKE) place-cluster groute-cluster route-cluster gds-cluster equiv-tile equiv-cluster equiv-cluster-bad
 	$(MAKE) handoff
 	$(MAKE) signoff-tile
 	$(MAKE) check-sources-cluster check-reset-x check-scan-tile check-scan-cluster
@@ -231,7 +231,8 @@ help:
 	@echo "make early-cluster   sign-off checks of constraints and taps on the placement"
 	@echo "make picture-cluster layout picture           $(BUILD)/mxu_cluster/place/mxu_cluster.png"
 	@echo "make equiv-tile      placed tile netlist proved equal to the RTL"
-	@echo "make equiv-cluster   placed top netlist proved equal to the RTL"
+	@echo "make equiv-cluster   routed top netlist proved equal to the RTL, by way of the floorplan netlist"
+	@echo "make equiv-cluster-bad  the second step on a routed netlist with one output inverted must fail"
 	@echo "make check-reset-x   no unknown control output after both resets"
 	@echo "make check-scan-tile / check-scan-cluster   shift through every scan chain"
 	@echo "make check-flat-timing   cluster and tiles timed flat, both modes, setup SS and hold FF"
