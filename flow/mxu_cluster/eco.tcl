@@ -498,13 +498,14 @@ foreach pin [get_pins -quiet u_tile*/rs_*] {
 }
 puts "eco: $tile_loads cells moved towards tile outputs"
 
-# A tile's input pin has the slew limit of the tile's own view, 300.2 ps at
-# FF and 300.9 ps at TT, below the cells' 320 ps. In a trial of run 23 tile
-# 0's scan enable, at the end of 174 um of wire from a BUFx24 buffer that the
-# repairs had left 100 um away, read 313.0 ps at FF and 304.3 ps at TT at
-# sign-off, where the flow read 310.6 ps and no miss against the view of its
-# slow corner. The loads of a net into a tile input whose slew reads over
-# 270 ps get a buffer halfway between the net's driver and that pin.
+# A tile's input pin has the slew limit of the tile's own view, 301.4 ps at
+# SS, 300.9 ps at TT and 300.2 ps at FF, below the cells' 320 ps. In a trial
+# of run 23 tile 0's scan enable, at the end of 174 um of wire from a BUFx24
+# buffer that the repairs had left 100 um away, read 313.0 ps at FF and
+# 304.3 ps at TT at sign-off, where the flow read 310.6 ps and its slew
+# report listed no miss. The loads of a net into a tile input whose slew
+# reads over 270 ps get a buffer halfway between the net's driver and that
+# pin.
 set tile_inputs 0
 foreach pin [get_pins -quiet u_tile*/*] {
     if {[get_property $pin direction] ne "input"} continue
