@@ -17,12 +17,11 @@ valid/ready streams, returns INT32 results on a third and is set up over
 APB. Its ports, beats, registers and port timing are specified in the
 Sadachbia-MXU Interface, and this datasheet does not repeat them.
 
-The block is not signed off. The views below come from the routed
-databases of run 22 (commit ``b4cb4d3``). The tile's sign-off passes there.
-The cluster's own sign-off passes its timing checks, setup by 1.0 ps and
-hold by 6.2 ps, and is open only on the slew at eight clock pins of the
-register file's column masks (61.8 ps at TT against 60 ps), as run 22
-records. Figures
+The block is signed off at both levels. The views below come from the
+routed databases of run 23 (commit ``2ae77e5``) for the cluster and of run
+22 (commit ``b4cb4d3``) for the tile, whose layout run 23 did not change.
+The tile's sign-off passes on run 22, and the cluster's on run 23, with
+setup at SS by 7.9 ps and hold at FF by 7.6 ps. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the
@@ -190,7 +189,7 @@ the mean clock arrival at the cluster's port registers. The die must
 therefore place its own launching and capturing registers at that arrival,
 measured from the cluster's clock pin. The arrivals and the spread of the
 port registers around them are listed below, from the sign-off run of
-record (run 22, commit ``b4cb4d3``). The limit on the spread is 5% of the
+record (run 23, commit ``2ae77e5``). The limit on the spread is 5% of the
 period.
 
 .. list-table::
@@ -205,22 +204,22 @@ period.
      - ``apb_clk`` port skew
      - ``apb_clk`` port registers
    * - SS
-     - 516.4 ps
-     - 29.0 ps
+     - 516.8 ps
+     - 26.8 ps
      - 1,092
      - 69.3 ps
      - 0.5 ps
      - 84
    * - TT
-     - 416.9 ps
-     - 26.5 ps
+     - 417.3 ps
+     - 25.4 ps
      - 1,092
      - 51.9 ps
      - 0.5 ps
      - 84
    * - FF
-     - 365.4 ps
-     - 25.9 ps
+     - 365.7 ps
+     - 25.2 ps
      - 1,092
      - 43.3 ps
      - 0.5 ps
@@ -228,8 +227,8 @@ period.
 
 The Liberty view also gives the insertion delay of each clock from its pin to
 the registers, tiles included, as its clock-tree arcs. Their range at the
-tables' first clock transition is listed below (run 22, the committed views
-written from the build of ``b4cb4d3``).
+tables' first clock transition is listed below (run 23, the committed views
+written from the build of ``2ae77e5``).
 
 .. list-table::
    :header-rows: 1
@@ -240,25 +239,25 @@ written from the build of ``b4cb4d3``).
      - ``apb_clk``, earliest to latest
      - ``clk`` minimum pulse width, high and low
    * - SS
-     - 436 to 610 ps
+     - 439 to 610 ps
      - 46 to 50 ps
      - 157 and 246 ps
    * - TT
-     - 329 to 478 ps
+     - 332 to 485 ps
      - 37 to 40 ps
-     - 110 and 167 ps
+     - 110 and 163 ps
    * - FF
-     - 270 to 429 ps
+     - 273 to 438 ps
      - 33 to 36 ps
-     - 105 and 155 ps
+     - 105 and 136 ps
 
 The latest ``clk`` arrival is a tile's register: since run 19 the tiles'
 clock pins take one or two more delay buffers, so that their result outputs
 meet hold at the top without hold cells (595 at SS in run 18).
 
-The view gives ``clk`` a minimum period of 655.5 ps at SS, 525.7 ps at TT and
-468.0 ps at FF, all below the 666.7 ps period (run 22; 645.0 ps at SS in run
-21). Run 12's view gave
+The view gives ``clk`` a minimum period of 652.3 ps at SS, 511.0 ps at TT and
+433.1 ps at FF, all below the 666.7 ps period (run 23; 655.5 ps at SS in run
+22). Run 12's view gave
 673.9 ps at SS, over the period by the 7.2 ps that the flow's worst end, a
 scan input, then missed by.
 
@@ -330,15 +329,15 @@ own network ends at the bumps and takes none of it.
      - run 22, build of commit ``b4cb4d3``
    * - ``mxu_cluster`` grid
      - 2.1%
-     - 1.584% on ``VDD`` (9.98 mV), 1.847% on ``VSS`` (11.6 mV)
-     - run 22, commit ``b4cb4d3``
+     - 1.587% on ``VDD`` (10.0 mV), 1.839% on ``VSS`` (11.6 mV)
+     - run 23, commit ``2ae77e5``
    * - Sum, at 1.25 times full load
      - 3%
-     - 2.226% on ``VDD``, 2.549% on ``VSS``
-     - ``make check-ir-sum`` on run 22
+     - 2.230% on ``VDD``, 2.539% on ``VSS``
+     - ``make check-ir-sum`` on runs 22 and 23
 
 Both levels keep to their shares and the sum to its limit. Power at SS over
-the workload run's vector phase is 570.7 mW (run 22), of which each tile
+the workload run's vector phase is 571.0 mW (run 23), of which each tile
 takes 91.1 mW.
 
 8. Scan
@@ -435,8 +434,8 @@ its own flat figure for every check and clock, and the check fails where one
 differs by more than 5 ps or has figures on one side only. Up to run 12 the
 tables were read at the 5 fF alone, which put every output 5 to 37 ps early
 in the comparison although the view itself was right. The largest
-difference of each kind, over all 760 ports, is listed below (run 22, build
-of commit ``b4cb4d3``, view minus flat).
+difference of each kind, over all 760 ports, is listed below (run 23, build
+of commit ``2ae77e5``, view minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -448,20 +447,20 @@ of commit ``b4cb4d3``, view minus flat).
      - FF
    * - Setup at the inputs
      - +2.2 ps (``scan_in[0]``)
-     - -0.3 ps (``scan_in[2]``)
-     - -0.3 ps (``scan_in[1]``)
+     - +0.3 ps (``scan_in[0]``)
+     - -0.4 ps (``scan_in[1]``)
    * - Hold at the inputs
-     - -1.2 ps (``scan_in[0]``)
-     - +0.3 ps (``scan_in[2]``)
+     - -1.1 ps (``scan_in[0]``)
+     - +0.4 ps (``scan_in[2]``)
      - +0.4 ps (``scan_in[1]``)
    * - Latest clock-to-output
-     - +0.9 ps (``res_data[55]``)
-     - +1.1 ps (``res_data[79]``)
-     - +1.0 ps (``res_data[76]``)
+     - +1.0 ps (``res_data[78]``)
+     - +1.1 ps (``res_data[112]``)
+     - +1.0 ps (``res_data[75]``)
    * - Earliest clock-to-output
-     - -0.6 ps (``res_data[37]``)
+     - -0.7 ps (``res_data[87]``)
      - -0.5 ps (``res_data[123]``)
-     - -0.5 ps (``res_data[123]``)
+     - -0.4 ps (``res_data[70]``)
 
 The check passes, with no port beyond 2.2 ps. The view can therefore stand
 for the cluster in the die's timing at each corner, within the 5 ps that the

@@ -238,6 +238,16 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,379
      - ``b4cb4d3``
+   * - 23
+     - cluster
+     - sign-off
+     - +7.2
+     - 0.0
+     - +8.5
+     - 616
+     - 0
+     - 6,395
+     - ``2ae77e5``
 
 Where two slacks are given, the first is at placement and the second after
 the trial global route (run 04), or before and after the RTL fixes (run 01).
@@ -269,11 +279,13 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 20, the register file's settings out of the front band, not taken: ``20_cluster_front_band_settings.rst``
 - Run 21, the register file's settings moved below job control's copies after the tree: ``21_cluster_settings_channel.rst``
 - Run 22, the reset handshake's readiness code and the tile's assertions, the cluster laid out again: ``22_cluster_reset_code.rst``
+- Run 23, the settings' clock leaves by stretch of the channel, the cluster signed off: ``23_cluster_settings_leaves.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` and
-``mxu_cluster_placed.png`` from the final and placed DEF of commit
-``b4cb4d3``, run 22; ``mxu_tile_routed.png`` from the tile's final of
+``mxu_cluster_placed.png`` from the final DEF of commit ``2ae77e5``, run
+23, and the placed DEF of commit ``b4cb4d3``, run 22, which run 23 did not
+change; ``mxu_tile_routed.png`` from the tile's final of
 ``003a282``, unchanged since). The file ``signoff.csv`` is written by the
 sign-off command's ``--record`` option, from the tile's run of record 05 and
-the cluster's run of record 22.
+the cluster's run of record 23.

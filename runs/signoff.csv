@@ -3,19 +3,19 @@ mxu_cluster,bench_cycles,9218
 mxu_cluster,bench_vectors_per_kcycle,1000
 mxu_cluster,bench_window_end_ns,5327.66
 mxu_cluster,bench_window_start_ns,3279.31
-mxu_cluster,cell_area_um2,6379.2
+mxu_cluster,cell_area_um2,6395.21
 mxu_cluster,core_area_um2,166955
 mxu_cluster,die_area_um2,166955
 mxu_cluster,excepted_endpoints,336
 mxu_cluster,exceptions,20
-mxu_cluster,hold_slack_ns,0.00623
+mxu_cluster,hold_slack_ns,0.007572
 mxu_cluster,max_delays_ns,1.3
 mxu_cluster,period_ns,0.66667
-mxu_cluster,power_mw,570.729
-mxu_cluster,setup_slack_ns,0.000989
+mxu_cluster,power_mw,570.951
+mxu_cluster,setup_slack_ns,0.007884
 mxu_cluster,synth_cells,25618
 mxu_cluster,timed_endpoints,42740
-mxu_cluster,wire_length_um,775941
+mxu_cluster,wire_length_um,774820
 mxu_tile,bench_cycles,9218
 mxu_tile,bench_vectors_per_kcycle,1000
 mxu_tile,bench_window_end_ns,5327.66
