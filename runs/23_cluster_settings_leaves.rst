@@ -74,6 +74,12 @@ slack,electrical,clocks``.
      - +7.9, +7.6
      - 52.5; 26.8
      - pass
+   * - Settings moved to the channel before the tree, their leaves left to
+       the tree builder
+     - stopped in the tree stage: tile 4's result outputs still missed
+       hold after the stage's limit of 4 delay buffers at its clock pin
+     - not run
+     - not run
 
 Stretch copies on the old input
   All of the settings' old leaves hang on one net of the tree, driven from
