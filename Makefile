@@ -138,8 +138,11 @@ test-bench:
 	@tail -n 1 $(BUILD)/test/bench.log | grep -qx 'BENCH PASS'
 
 # The tile alone at four columns after a reset held from its first edge, in
-# four states and from random start states, each also after a second reset.
-# Two loads two cycles apart must fire the shadow load's overlap assertion in
+# four states and from random start states, each also after a second reset,
+# and each again with the reset stage started asserted and the reset-edge
+# count of all three check enables started at each word of TILE_CHECK_MARKS
+# (the count's last word among them). Two
+# loads two cycles apart must fire the shadow load's overlap assertion in
 # every run, and nothing else may fail. The assertion is found by its text,
 # since its line moves when the file is edited.
 TILE_CHECK_BENCH  := tests/tile_checks/mxu_tile_checks_tb.sv
@@ -147,6 +150,7 @@ TILE_CHECK_DIR    := $(BUILD)/test/tile_checks
 TILE_CHECK_FILES   = $(COMMON_RTL) $(TILE_RTL) $(DESIGN_MODELS) $(TILE_CHECK_BENCH)
 TILE_CHECK_SEEDS  := 1 2 3 4 5 6 7 8
 TILE_CHECK_RESETS := 1 2
+TILE_CHECK_MARKS  := c3
 TILE_CHECK_SOURCE := rtl/tile/mxu_tile_shadow.sv
 TILE_CHECK_RULE   := load_request |-> !busy
 
@@ -160,28 +164,35 @@ test-tile-checks:
 	line=$$(echo $$line); \
 	expected='$(call SIM_ASSERT_FAILED,$(TILE_CHECK_SOURCE),'"$$line"')'; \
 	failed=0; \
+	for mark in start $(TILE_CHECK_MARKS); do \
 	for start in four-state $(addprefix random-,$(TILE_CHECK_SEEDS)); do \
 	    for resets in $(TILE_CHECK_RESETS); do \
-	        log=$(TILE_CHECK_DIR)/$$start.resets$$resets.log; \
+	        if [ $$mark = start ]; then \
+	            run="$$start"; args="+resets=$$resets"; \
+	        else \
+	            run="$$start, counts from $$mark"; args="+resets=$$resets +reset_start=1 +mark_start=$$mark"; \
+	        fi; \
+	        log=$(TILE_CHECK_DIR)/$$start.mark-$$mark.resets$$resets.log; \
 	        status=0; \
 	        if [ $$start = four-state ]; then \
-	            $(call RUN_BENCH,,$(TILE_CHECK_FILES),$(KIT_CELL_MODELS),mxu_tile_checks_tb,+resets=$$resets) \
+	            $(call RUN_BENCH,,$(TILE_CHECK_FILES),$(KIT_CELL_MODELS),mxu_tile_checks_tb,$$args) \
 	                > $$log 2>&1 || status=$$?; \
 	        else \
-	            $(call RUN_BENCH_RANDOM,,$(TILE_CHECK_FILES),$(KIT_CELL_MODELS),mxu_tile_checks_tb,+resets=$$resets,\
+	            $(call RUN_BENCH_RANDOM,,$(TILE_CHECK_FILES),$(KIT_CELL_MODELS),mxu_tile_checks_tb,$$args,\
 	                mxu_tile,$${start#random-}) > $$log 2>&1 || status=$$?; \
 	        fi; \
 	        fired=$$(grep -c -E "$$expected" $$log || true); \
 	        others=$$(grep -E '$(SIM_ERROR)' $$log | grep -c -v -E "$$expected" || true); \
 	        if [ $$status -eq $(SIM_ASSERT_STATUS) ] && [ $$fired -gt 0 ] && [ $$others -eq 0 ] \
 	           && grep -q '^TILE CHECKS DONE' $$log; then \
-	            echo "tile checks $$start, resets $$resets: pass, load overlap flagged"; \
+	            echo "tile checks $$run, resets $$resets: pass, load overlap flagged"; \
 	        else \
-	            echo "tile checks $$start, resets $$resets: FAIL, exit $$status, load overlap flagged $$fired times," \
+	            echo "tile checks $$run, resets $$resets: FAIL, exit $$status, load overlap flagged $$fired times," \
 	                 "$$others other errors, see $$log"; \
 	            failed=1; \
 	        fi; \
 	    done; \
+	done; \
 	done; \
 	exit $$failed
 

@@ -135,6 +135,31 @@ module mxu_tile_checks_tb;
   endtask
 
   // ===========================================================================
+  // Start word of the check enables' reset-edge counts
+  // ===========================================================================
+  // With +mark_start=WORD (hex) the count of each of the tile's three check
+  // enables starts at WORD at time 0, in place of its random or unknown start
+  // value. With +reset_start=1 the tile's reset stage starts asserted, so that
+  // each check enable sees the reset at its first edge.
+  logic [7:0] mark_start;
+  logic       reset_start;
+
+  initial begin
+    if ($value$plusargs("mark_start=%h", mark_start)) begin
+      dut.reset_mark_q                = mark_start;
+      dut.u_shadow.reset_mark_q       = mark_start;
+      dut.u_weight_queue.reset_mark_q = mark_start;
+    end
+    if ($value$plusargs("reset_start=%b", reset_start))
+      dut.u_clock.reset = reset_start;
+  end
+
+  always @(posedge clk)
+    if (cycle == 0)
+      $display("at the first edge: reset %b, reset-edge counts of the tile %h, shadow block %h, weight queue %h",
+               dut.reset, dut.reset_mark_q, dut.u_shadow.reset_mark_q, dut.u_weight_queue.reset_mark_q);
+
+  // ===========================================================================
   // Run
   // ===========================================================================
   // With +resets=2 a second reset of the same length follows the first.
