@@ -66,7 +66,8 @@ module mxu_tile_weight_queue (
   // reset may rise and fall once before the real one, so a flag alone would
   // start them on a stale pipeline. The reset edges are counted along marked
   // words that no start state is likely to hold, and any other word, x
-  // included, starts the count again.
+  // included, starts the count again. The last word holds only once the
+  // checks are armed, so every start word arms them within four reset edges.
   logic [7:0] reset_mark_q;
   logic [7:0] checks_mark_q;
   logic       checks_on;
@@ -77,7 +78,7 @@ module mxu_tile_weight_queue (
         8'h3c:   reset_mark_q <= 8'h69;
         8'h69:   reset_mark_q <= 8'h96;
         8'h96:   reset_mark_q <= 8'hc3;
-        8'hc3:   reset_mark_q <= 8'hc3;
+        8'hc3:   reset_mark_q <= checks_mark_q === 8'ha5 ? 8'hc3 : 8'h3c;
         default: reset_mark_q <= 8'h3c;
       endcase
     end else begin
