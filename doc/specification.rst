@@ -1489,8 +1489,13 @@ from the first edge for 20 cycles with ``cfg_wake`` high, and one slot is
 written. Two ``bc_load`` two cycles apart must then fire the tile's assertion
 that loads never overlap (section 15). ``make test`` runs it in four states and
 from eight random start states, each also after a second reset of 20 cycles,
-and passes only when that assertion fires in every run and nothing else
-fails.
+and all of these again with the tile's reset stage started asserted and the
+reset-edge count of each of the three check enables started at its last word,
+``8'hc3``. It passes only when that assertion fires in every run and nothing
+else fails. A check enable whose armed mark powers up at ``8'ha5`` (one start
+word in 256 for each copy) is armed before any reset, and its assertion then
+runs from the first release of the reset, however short that reset was; no
+run of ``make test`` sets this start word.
 
 14.2 Flow runs and scripts
 --------------------------
@@ -1558,6 +1563,12 @@ test, named in its commit. The changes made so far are listed below.
        state
      - A tile reset held from the first edge never armed the shadow block's
        and weight queue's checks (the tile's assertion runs, section 14.1)
+   * - ``b025112``
+     - The last word of the tile's reset-edge count holds only once the
+       checks are armed
+     - A count that started at its last word with the reset seen from the
+       first edge never armed the checks in the first reset (the tile's
+       assertion runs, section 14.1)
 
 The die outline that the tiles at 64% utilization and the 12 um channels give
 is an L of 125,210.5 um2: a bounding box of 347.976 by 479.79 um with the
