@@ -20,8 +20,9 @@ Sadachbia-MXU Interface, and this datasheet does not repeat them.
 The block is signed off at both levels. The views below come from the
 routed databases of run 23 (commit ``2ae77e5``) for the cluster and of run
 22 (commit ``b4cb4d3``) for the tile, whose layout run 23 did not change.
-The tile's sign-off passes on run 22, and the cluster's on run 23, with
-setup at SS by 7.9 ps and hold at FF by 7.6 ps. Figures
+The sign-off of both levels passes on these databases with the RTL of
+run 24 (commit ``b025112``), the cluster's with setup at SS by 7.9 ps and
+hold at FF by 7.6 ps. Figures
 marked "build of commit 7380abd" were measured on the databases of that
 commit's build with the make targets named beside them, and are refreshed by
 running those targets again. Every other figure names its run in the

@@ -248,9 +248,20 @@ own check after detailed routing. Area is the standard-cell area.
      - 0
      - 6,395
      - ``2ae77e5``
+   * - 24
+     - both
+     - sign-off on the layouts of runs 22 and 23
+     - +17.5 / +7.9
+     - 0
+     - +6.2 / +7.6
+     - 0 / 616
+     - 0
+     - 7,296 / 6,395
+     - ``b025112``
 
 Where two slacks are given, the first is at placement and the second after
-the trial global route (run 04), or before and after the RTL fixes (run 01).
+the trial global route (run 04), or before and after the RTL fixes (run 01),
+or the tile's and the cluster's at sign-off (run 24).
 
 2. Records
 ==========
@@ -280,6 +291,7 @@ The records give the failing figures, the diagnosis and the fix of each run.
 - Run 21, the register file's settings moved below job control's copies after the tree: ``21_cluster_settings_channel.rst``
 - Run 22, the reset handshake's readiness code and the tile's assertions, the cluster laid out again: ``22_cluster_reset_code.rst``
 - Run 23, the settings' clock leaves by stretch of the channel, the cluster signed off: ``23_cluster_settings_leaves.rst``
+- Run 24, the tile's check enables from their last count word, both levels signed off again: ``24_tile_checks_last_word.rst``
 
 The pictures are drawn by each level's ``picture.tcl`` from the placed or
 final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` and
@@ -287,5 +299,5 @@ final DEF, 3,000 pixels wide (``mxu_cluster_routed.png`` and
 23, and the placed DEF of commit ``b4cb4d3``, run 22, which run 23 did not
 change; ``mxu_tile_routed.png`` from the tile's final of
 ``003a282``, unchanged since). The file ``signoff.csv`` is written by the
-sign-off command's ``--record`` option, from the tile's run of record 05 and
-the cluster's run of record 23.
+sign-off command's ``--record`` option, from the runs of record of both
+levels, run 24.

@@ -20,15 +20,15 @@ mxu_tile,bench_cycles,9218
 mxu_tile,bench_vectors_per_kcycle,1000
 mxu_tile,bench_window_end_ns,5327.66
 mxu_tile,bench_window_start_ns,3279.31
-mxu_tile,cell_area_um2,7296.42
+mxu_tile,cell_area_um2,7295.63
 mxu_tile,core_area_um2,17205.6
 mxu_tile,die_area_um2,17496
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,4
-mxu_tile,hold_slack_ns,0.005324
+mxu_tile,hold_slack_ns,0.006157
 mxu_tile,period_ns,0.66667
-mxu_tile,power_mw,91.1177
-mxu_tile,setup_slack_ns,0.017746
+mxu_tile,power_mw,91.1127
+mxu_tile,setup_slack_ns,0.017489
 mxu_tile,synth_cells,38870
 mxu_tile,timed_endpoints,36526
-mxu_tile,wire_length_um,376625
+mxu_tile,wire_length_um,377176

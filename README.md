@@ -12,19 +12,20 @@ result gather and APB registers. It holds 42 SRAMs, seven in each tile.
 
 ![Routed cluster, 348 by 480 um, with the six tiles](runs/mxu_cluster_routed.png)
 
-**Status: both levels are signed off.** The tile is routed to GDS, and its
-sign-off run on the RTL of run 22 (commit `b4cb4d3`; the tile's netlist and
-layout have not changed since `003a282`) ends in SIGNOFF PASS. The cluster
-is routed to GDS with no router violation, and its sign-off run (run 23,
-commit `2ae77e5`) ends in SIGNOFF PASS with 30 checks passed, timing, slew,
+**Status: both levels are signed off.** The sign-off runs of both levels on
+the RTL of commit `b025112` (run 24) end in SIGNOFF PASS. The tile is routed
+to GDS; its netlist and layout have not changed since `003a282`, and 29
+checks pass. The cluster is routed to GDS with no router violation on the
+layout of run 23 (commit `2ae77e5`), and 30 checks pass, timing, slew,
 clocks, DRC with the tiles merged, LVS, static drop, power, equivalence,
 the bench, coverage, mutants and the tile level among them. Setup at SS
 passes by 7.9 ps and hold at FF by 7.6 ps. Run 22 holds the mended reset
-handshake of the core (Sadachbia-MXU Specification, section 8.2) and the
-tile's assertions that arm after any reset of four cycles; run 23 gives the
-register file's settings registers in the channel a clock buffer for each
-stretch of 50 um, fed from the nearest leaf of the tree. The global route after the clock tree overflows by 616 tracks (33 in run
-21) before a detailed route that closes it; this stands in
+handshake of the core (Sadachbia-MXU Specification, section 8.2); run 23
+gives the register file's settings registers in the channel a clock buffer
+for each stretch of 50 um, fed from the nearest leaf of the tree; run 24
+holds the tile's assertions that arm within four reset edges from any start
+state. The global route after the clock tree overflows by 616 tracks (33 in
+run 21) before a detailed route that closes it; this stands in
 `signoff/pending` with its cause. The project's own checks on the same
 build are listed below and pass. The RTL of both levels is frozen
 (Sadachbia-MXU Specification, section 15), with the changes listed there.
@@ -36,25 +37,25 @@ the design, with the run that gave it (the records are in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster +7.9 ps at sign-off (the weight port), +84.5 ps at TT; +7.2 ps on the flow's own extraction | tile run 22, `b4cb4d3`; cluster run 23, `2ae77e5` |
-| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +7.6 ps at sign-off, +8.5 ps in the flow, +27.3 ps at SS | tile run 22; cluster run 23, `2ae77e5` |
+| Core clock at SS, setup | 1.5 GHz, slack >= 0 | tile +17.5 ps (sign-off); cluster +7.9 ps at sign-off (the weight port), +84.5 ps at TT; +7.2 ps on the flow's own extraction | sign-off run 24, `b025112`; cluster layout and flow run 23, `2ae77e5` |
+| Hold at FF | slack >= 0 | tile +6.2 ps (sign-off); cluster +7.6 ps at sign-off, +8.5 ps in the flow, +27.3 ps at SS | sign-off run 24; flow run 23, `2ae77e5` |
 | Flat timing across the hierarchy | setup and hold >= 0 | PASS: setup +7.20 ps at SS at the weight port (`wgt_data[84]`), hold +5.56 ps at FF; shift mode +904.47 and +5.56 ps (`make check-flat-timing`) | run 23, `2ae77e5` |
 | Uncertainty | 20 ps setup, 8 ps hold | in the constraints of both levels; sign-off's constraint check passes | runs 05 and 09 |
 | Port budgets | 265 ps activations and results, 365 ps weights, APB 4 ns | in the cluster constraints; sign-off's constraint check passes; port registers within 26.8 ps of their mean clock arrival at SS (limit 33.3 ps) | run 23 |
 | SLVT share | at most 32% of cells | tile 0%, cluster 13.3% | runs 05 and 23 |
-| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.587% and 1.839%; sum at 1.25 times full load 2.230% and 2.539% (`make check-ir-sum`) | tile run 22; cluster run 23, `2ae77e5` |
+| Static IR drop at 1.25 times full load | at most 3% per rail (0.3% tile, 2.1% cluster) | at full load tile 0.197% (VDD) and 0.192% (VSS), cluster 1.587% and 1.839%; sum at 1.25 times full load 2.230% and 2.539% (`make check-ir-sum`) | sign-off run 24; sum run 23, `2ae77e5` |
 | Idle standard-cell power | at most 15% of full load | 9.4% (17.2 of 183.6 mW) | run 23, `2ae77e5` |
 | Power with three tiles masked | at most 62% of full load | 56.8% (104.2 of 183.6 mW) | run 23, `2ae77e5` |
 | Partition utilization | 64% | tile 64.0% sized and 64.6% placed, 67.7% after clock tree and repair | runs 02 and 05 |
 | Top channels | at most 12 um | 12.0 um widest | runs 04 and 09 |
 | Die outline | L, router's quarter to the northeast | 125,210.5 um2; box 347.976 by 479.79 um, notch above x 173.988 um and y 239.86 um | runs 04 and 09 |
-| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | runs 22 and 23 |
+| Throughput | 1000 vectors per kcycle | 1000 (sign-off's bench, RTL and gate level) | run 24 |
 | Vector to last accumulator write | at most 14 cycles | 11 by the pipeline; the drain latency of 21 that follows from it is checked exactly | testbench, CI |
 | Cells | tile 90,000, top 60,000 planned | tile 38,870, top 25,618 synthesized (38,381 placed at the top) | runs 22 and 23 |
-| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.9% branches; tile 100% | runs 22 and 23 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | cluster 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says; tile 27 of 30 and 16 of 20 | runs 22 and 23 |
-| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; all pass at sign-off | runs 22 and 23 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (30 checks); cluster SIGNOFF PASS (30 checks) | tile run 22, `b4cb4d3`; cluster run 23, `2ae77e5` |
+| Coverage | at least 90% of lines and branches | cluster bench 99.7% lines, 98.1% branches; tile 100% lines, 96.4% branches; the three branches where the tile's reset-edge count starts again from its last word are taken only by the tile's assertion runs of `make test`, not by the benches that sign-off runs | run 24 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | cluster 30 of 30 and 18 of 20 with the second bench (93.3% and 85% by the main bench alone); the two left (APB write-data load, one reset term of the output valid) cannot show within the specification's use, as its testbench section says; tile 27 of 30 and 16 of 20 | run 24 |
+| Outline goals | tile at most 17,496 um2 (162 by 108 um), cluster at most 166,956 um2 (347.976 by 479.79 um) | tile 17,496 um2, 162 by 108 um; cluster 166,955 um2, 347.976 by 479.79 um; all pass at sign-off | run 24 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (29 checks); cluster SIGNOFF PASS (30 checks) | run 24, `b025112` |
 
 The power ratios come from the testbench's workload, idle and masked runs
 simulated on the routed netlists of both levels, each over the window that
